@@ -4,12 +4,13 @@ CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR := $(CHECK_ROOT)/build/checks
 CHECK_DB ?= $(CHECK_ROOT)/build/flow/final.odb
-CHECK_CLOCK_DB ?= $(CHECK_ROOT)/build/flow/cts.odb
+CHECK_CLOCK_DB ?= $(CHECK_ROOT)/build/flow/final.odb
 CHECK_BUMPS ?= $(CHECK_ROOT)/build/flow/bumps.csv
 CHECK_SETTINGS := $(CHECK_ROOT)/flow/settings.tcl
 CHECK_PYTHON := openroad -no_init -no_splash -exit -threads 4 -python
-# --spef FILE times the clock report on extracted parasitics; without it they are estimated from placement
-CHECK_CLOCK_FLAGS ?=
+# The clock report reads the ECO's extracted parasitics of the final database; for a database from before
+# routing, give CHECK_CLOCK_DB and an empty CHECK_CLOCK_FLAGS, and it estimates them from placement.
+CHECK_CLOCK_FLAGS ?= --spef $(CHECK_ROOT)/build/flow/eco.spef
 # --unrouted lets the layer check read a database from before routing
 CHECK_LAYER_FLAGS ?=
 

@@ -23,11 +23,19 @@ RTL_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json,sys;
 $(ORFS_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/constraints/cpf_func.sdc
 	$(ORFS_MAKE) synth
 
+# The detailed router's memory grew by about 1.5 GB for each percent of its first iteration with the C library's
+# allocator (46 GB at 20%, run route-2, where the machine has 47), so the stages that route run with jemalloc
+# (Debian package libjemalloc2).
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2))
+STAGE_ENV_route = $(ROUTE_ENV)
+STAGE_ENV_eco = $(ROUTE_ENV)
+
 # our stages, each from the previous stage's database
 define stage
 $(FLOW_DIR)/$(1).odb: $(2) $(PROJECT_ROOT)/flow/$(1).tcl $(STAGE_FILES) $(3)
 	mkdir -p $(FLOW_DIR)/logs
-	cd $(FLOW_DIR) && $(OPENROAD) -log logs/$(1).log $(PROJECT_ROOT)/flow/$(1).tcl
+	cd $(FLOW_DIR) && $$(STAGE_ENV_$(1)) $(OPENROAD) -log logs/$(1).log $(PROJECT_ROOT)/flow/$(1).tcl
 endef
 $(eval $(call stage,floorplan,$(ORFS_RESULTS)/1_2_yosys.v,$(PROJECT_ROOT)/scripts/bump_map.py))
 $(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,))
@@ -36,7 +44,12 @@ $(eval $(call stage,place,$(FLOW_DIR)/scan.odb,$(PROJECT_ROOT)/scripts/scan_stit
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb,))
 $(eval $(call stage,grt,$(FLOW_DIR)/cts.odb,))
 $(eval $(call stage,route,$(FLOW_DIR)/grt.odb,))
-$(eval $(call stage,eco,$(FLOW_DIR)/route.odb,))
+# The ECO is a Python session (flow/eco.py) that sources its Tcl parts and imports the clock balance.
+ECO_FILES := $(addprefix $(PROJECT_ROOT)/,flow/eco.py flow/eco_load.tcl flow/eco_repair.tcl scripts/clock_balance.py)
+$(FLOW_DIR)/eco_placed.odb: $(FLOW_DIR)/route.odb $(ECO_FILES) $(STAGE_FILES)
+	mkdir -p $(FLOW_DIR)/logs
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/eco_repair.log -python $(PROJECT_ROOT)/flow/eco.py
+$(eval $(call stage,eco,$(FLOW_DIR)/eco_placed.odb,))
 $(eval $(call stage,final,$(FLOW_DIR)/eco.odb,))
 
 # layout stream
@@ -69,13 +82,14 @@ $(SIGNOFF_FILES)/synth.v: $(ORFS_RESULTS)/1_2_yosys.v
 	mkdir -p $(SIGNOFF_FILES)
 	cp $< $@
 
-.PHONY: synth floorplan place cts grt route final gds image ir-estimate check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route eco final gds image ir-estimate check-floorplan check-floorplan-bad
 synth: $(ORFS_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(SIGNOFF_FILES)/final.odb $(SIGNOFF_FILES)/final.gds $(SIGNOFF_FILES)/synth.v
 

@@ -1,0 +1,108 @@
+"""cpf ECO on the routed database: clock balance, hold and setup repair on extracted parasitics, then an
+incremental global route. Run as a stage: openroad -python -exit flow/eco.py (see flow/flow.mk).
+
+Steps, in one session:
+  1. extraction of route.odb for both corners, then the SDC, so that its port budgets count from a register
+     near the tree's mean with the wires counted (read before the parasitics, it picked a register 57 ps early
+     at SS, run grt-1);
+  2. the gated branches balanced and the clock slew mended (scripts/clock_balance.py);
+  3. hold repair, then a bounded setup repair;
+  4. legalisation and fill; every net whose pins changed, moved or were resized loses its wires;
+  5. incremental global route, then eco_placed.odb; flow/eco.tcl routes it in a session of its own,
+     extracts it again and writes the reports and eco.odb.
+"""
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "scripts"))
+import clock_balance  # noqa: E402
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    # evalTclString hands a Tcl error back as a result, so each command is caught and stops the stage.
+    if design.evalTclString(f"catch {{{command}}} ::cpf_eco_message") != "0":
+        raise RuntimeError(f"cpf eco: {command.splitlines()[0]}: {design.evalTclString('set ::cpf_eco_message')}")
+
+
+def log(text):
+    print(text, flush=True)
+
+
+tcl(f"source {os.path.join(HERE, 'eco_load.tcl')}")
+block = design.getBlock()
+
+
+def connections():
+    """Each signal net's pins, to find the nets that the edits touched."""
+    found = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        pins = [f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in net.getITerms()]
+        pins += [b.getName() for b in net.getBTerms()]
+        found[net.getName()] = frozenset(pins)
+    return found
+
+
+def cells():
+    found = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not (master.startswith("FILLER") or master.startswith("DECAP")):
+            found[inst.getName()] = (master, tuple(inst.getLocation()))
+    return found
+
+
+nets_before = connections()
+cells_before = cells()
+tcl("remove_fillers")
+tcl("global_route -start_incremental")
+
+# 2. clock balance on the extracted parasitics; the ECO legalises once, after all its edits
+balancer = clock_balance.Balancer(design, tcl, estimate=False, log=log)
+balancer.balance(clock="clk", target_offset=15.0)
+balancer.mend_slew()
+tcl("report_cpf_timing {after the clock balance}")
+
+# 3. repair
+tcl(f"source {os.path.join(HERE, 'eco_repair.tcl')}")
+
+# 4. the nets to route again
+changed = set()
+nets_after = connections()
+for name, pins in nets_after.items():
+    if nets_before.get(name) != pins:
+        changed.add(name)
+moved = 0
+for name, state in cells().items():
+    if cells_before.get(name) == state:
+        continue
+    moved += 1
+    inst = block.findInst(name)
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not net.isSpecial():
+            changed.add(net.getName())
+destroyed = 0
+for name in changed:
+    net = block.findNet(name)
+    if net is None:
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+        destroyed += 1
+log(f"cpf eco: {moved} cells new, moved or resized; {len(changed)} nets to route again, {destroyed} had wires")
+
+# 5. incremental global route; the detailed route runs in a session of its own (flow/eco.tcl), since the
+# router alone reached 46 GB of this machine's 47 at a fifth of its first iteration in run route-2
+tcl("global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]")
+tcl("write_db [file join $flow_dir eco_placed.odb]")

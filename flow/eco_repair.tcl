@@ -1,0 +1,21 @@
+# cpf ECO, second part (sourced by flow/eco.py): hold and setup repair, legalisation and fill
+
+# Hold first, since a hold miss breaks the function at every frequency. Setup then gets a bounded pass.
+repair_timing -hold -hold_margin 5 -max_utilization 85
+report_cpf_timing "after hold repair"
+# Most setup misses are clock-gate enables, which lose the gated branch's latency (about 160 ps at SS, run
+# grt-1) to the tree; sizing can win part of that, so the pass is bounded.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50 -max_utilization 85
+report_cpf_timing "after setup repair"
+detailed_placement
+
+# Each flavour needs fillers of its own implant beside it, so both sets are given.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose

@@ -6,7 +6,7 @@ Steps, in one session:
      near the tree's mean with the wires counted (read before the parasitics, it picked a register 57 ps early
      at SS, run grt-1);
   2. the gated branches balanced and the clock slew mended (scripts/clock_balance.py);
-  3. hold repair, then a bounded setup repair;
+  3. hold repair, then a bounded setup repair (flow/eco_repair.tcl);
   4. legalisation and fill; every net whose pins changed, moved or were resized loses its wires;
   5. incremental global route, then eco_placed.odb; flow/eco.tcl routes it in a session of its own,
      extracts it again and writes the reports and eco.odb.
@@ -72,7 +72,8 @@ balancer.balance(clock="clk", target_offset=15.0)
 balancer.mend_slew()
 tcl("report_cpf_timing {after the clock balance}")
 
-# 3. repair
+# 3. hold, then setup repair
+
 tcl(f"source {os.path.join(HERE, 'eco_repair.tcl')}")
 
 # 4. the nets to route again

@@ -43,6 +43,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set_thread_count 8
 
+# Antennas: the kit's technology LEF and cell LEFs carry no antenna rules and the kit has no diode cell, so there
+# is nothing to repair; the check runs for the record.
+check_antennas -report_file [file join $report_dir eco_antenna.rpt]
+
 # timing views of both corners, the extracted parasitics, then the SDC
 define_corners ss ff
 foreach lib [corner_libs SS] {

@@ -1,11 +1,12 @@
 # cpf ECO, second part (sourced by flow/eco.py): hold and setup repair, legalisation and fill
 
-# Hold first, since a hold miss breaks the function at every frequency. Setup then gets a bounded pass.
-repair_timing -hold -hold_margin 5 -max_utilization 85
+# Hold first, since a hold miss breaks the function at every frequency. Setup then gets a bounded pass. The
+# resizer prints its progress only with -verbose; without it, runs cts-4 and cts-5 looked stalled.
+repair_timing -hold -hold_margin 5 -max_utilization 85 -verbose
 report_cpf_timing "after hold repair"
 # Most setup misses are clock-gate enables, which lose the gated branch's latency (about 160 ps at SS, run
 # grt-1) to the tree; sizing can win part of that, so the pass is bounded.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50 -max_utilization 85
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50 -max_utilization 85 -verbose
 report_cpf_timing "after setup repair"
 detailed_placement
 

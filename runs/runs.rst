@@ -116,6 +116,32 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not reached
      - 29,395, 60%
+   * - route-2
+     - 2e6417a, detailed route of grt-1 again
+     - stopped at 20% of the router's first iteration: the process held 46 GB
+       of the machine's 47 with the C library's allocator and no swap, and
+       was stopped before the kernel would kill it (route-4 later showed that
+       the router frees most of it at the end of each batch of workers, from
+       42 to 9 GB, so this run might have got through)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 29,395, 60%
+   * - route-3
+     - 2e6417a with ``MALLOC_ARENA_MAX=2``
+     - stopped in pin access: with two allocator arenas the 14 threads
+       waited on each other, and a tenth of the pin-access groups took 19
+       minutes (9.5 minutes for all of them in route-2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 29,395, 60%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -71,4 +71,10 @@ Two ways were tried on the balanced tree:
   Without ``-verbose`` it prints no progress, which is why it looked stalled
   in cts-4.
 
-The ECO uses the resizer.
+The ECO uses the resizer. On the balanced tree with placement parasitics (a
+third trial) it repaired every hold miss (worst +5.0 ps, 0 endpoints) with
+6,158 buffers in 13 minutes, and left setup where the balance had put it
+(-192.7 ps, 1,488 endpoints). The bounded setup pass after it then stopped at
+its first move with GRT-0703 (no routing segment at a pin position) while the
+incremental global route was open; the stage now reports such a stop and goes
+on with the design as the hold repair left it.

@@ -8,9 +8,9 @@ CHECK_CLOCK_DB ?= $(CHECK_ROOT)/build/flow/final.odb
 CHECK_BUMPS ?= $(CHECK_ROOT)/build/flow/bumps.csv
 CHECK_SETTINGS := $(CHECK_ROOT)/flow/settings.tcl
 CHECK_PYTHON := openroad -no_init -no_splash -exit -threads 4 -python
-# The clock report reads the ECO's extracted parasitics of the final database; for a database from before
-# routing, give CHECK_CLOCK_DB and an empty CHECK_CLOCK_FLAGS, and it estimates them from placement.
-CHECK_CLOCK_FLAGS ?= --spef $(CHECK_ROOT)/build/flow/eco.spef
+# The clock report reads the ECO's extracted parasitics of the final database, and estimates them from
+# placement when FINAL_FROM skips the ECO. For a database from before routing, give CHECK_CLOCK_DB.
+CHECK_CLOCK_FLAGS ?= $(if $(filter eco,$(FINAL_FROM)),--spef $(CHECK_ROOT)/build/flow/eco.spef,)
 # --unrouted lets the layer check read a database from before routing
 CHECK_LAYER_FLAGS ?=
 

@@ -8,7 +8,7 @@ Steps, in one session:
   2. the gated branches balanced and the clock slew mended (scripts/clock_balance.py);
   3. hold repair, then a bounded setup repair (flow/eco_repair.tcl);
   4. legalisation and fill; every net whose pins changed, moved or were resized loses its wires;
-  5. incremental global route, then eco_placed.odb; flow/eco.tcl routes it in a session of its own,
+  5. incremental global route of those nets, then eco_placed.odb; flow/eco.tcl routes it in a session of its own,
      extracts it again and writes the reports and eco.odb.
 """
 
@@ -64,7 +64,6 @@ def cells():
 nets_before = connections()
 cells_before = cells()
 tcl("remove_fillers")
-tcl("global_route -start_incremental")
 
 # 2. clock balance on the extracted parasitics; the ECO legalises once, after all its edits
 balancer = clock_balance.Balancer(design, tcl, estimate=False, log=log)
@@ -92,8 +91,14 @@ for name, state in cells().items():
         net = iterm.getNet()
         if net is not None and not net.isSpecial():
             changed.add(net.getName())
+# 5. incremental global route of those nets. The repairs run before it is opened: with it open, the setup
+# pass stopped at its first move with GRT-0703 in a trial, and without it the same pass ran. The global router
+# learns of a changed net when its pins change while the increment is open, so each changed net's first pin is
+# taken off and put back; the wires of each changed net are removed.
+tcl("global_route -start_incremental")
 destroyed = 0
-for name in changed:
+touched = 0
+for name in sorted(changed):
     net = block.findNet(name)
     if net is None:
         continue
@@ -101,9 +106,14 @@ for name in changed:
     if wire is not None:
         odb.dbWire.destroy(wire)
         destroyed += 1
-log(f"cpf eco: {moved} cells new, moved or resized; {len(changed)} nets to route again, {destroyed} had wires")
-
-# 5. incremental global route; the detailed route runs in a session of its own (flow/eco.tcl), since the
-# router alone reached 46 GB of this machine's 47 at a fifth of its first iteration in run route-2
+    iterms = list(net.getITerms())
+    if iterms:
+        iterms[0].disconnect()
+        iterms[0].connect(net)
+        touched += 1
+log(f"cpf eco: {moved} cells new, moved or resized; {len(changed)} nets to route again, {destroyed} had wires, "
+    f"{touched} marked for the global router")
+# The detailed route runs in a session of its own (flow/eco.tcl), since the router alone reached 46 GB of this
+# machine's 47 at a fifth of its first iteration in run route-2.
 tcl("global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]")
 tcl("write_db [file join $flow_dir eco_placed.odb]")

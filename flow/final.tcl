@@ -2,7 +2,14 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 read_cpf_libs
-read_db [file join $flow_dir eco.odb]
+# The final database comes from the ECO; CPF_FINAL_FROM names another stage for a first pass that stops short
+# of it (see FINAL_FROM in flow/flow.mk).
+set final_from eco
+if {[info exists ::env(CPF_FINAL_FROM)]} {
+    set final_from $::env(CPF_FINAL_FROM)
+}
+puts "cpf final: from $final_from.odb"
+read_db [file join $flow_dir $final_from.odb]
 
 global_connect
 foreach net {VDD VSS} {

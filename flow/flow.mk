@@ -50,7 +50,11 @@ $(FLOW_DIR)/eco_placed.odb: $(FLOW_DIR)/route.odb $(ECO_FILES) $(STAGE_FILES)
 	mkdir -p $(FLOW_DIR)/logs
 	cd $(FLOW_DIR) && $(OPENROAD) -log logs/eco_repair.log -python $(PROJECT_ROOT)/flow/eco.py
 $(eval $(call stage,eco,$(FLOW_DIR)/eco_placed.odb,))
-$(eval $(call stage,final,$(FLOW_DIR)/eco.odb,))
+# FINAL_FROM=route takes the final database straight from the detailed route, for a first pass that stops
+# short of the ECO; the flow's own setting is eco.
+FINAL_FROM ?= eco
+STAGE_ENV_final = CPF_FINAL_FROM=$(FINAL_FROM)
+$(eval $(call stage,final,$(FLOW_DIR)/$(FINAL_FROM).odb,))
 
 # layout stream
 # KLayout reads the DEF with the LEFs that the layout was made with, named relative to the DEF's folder, and

@@ -24,8 +24,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # The router runs on every core, since it is most of the flow's time; its result depends on the thread count,
 # which is fixed here.
 set_thread_count $route_threads
+# Each of the router's first three iterations rips up and reroutes everything; on this design the first took
+# about 90 minutes on 14 threads (run route-4). CPF_DROUTE_END_ITER bounds the iterations for a first pass that
+# is meant to reach sign-off within a session, and leaves the violations that the later iterations would mend;
+# the flow's own setting is 64.
+set end_iter 64
+if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
+    set end_iter $::env(CPF_DROUTE_END_ITER)
+}
+puts "cpf route: detailed route up to iteration $end_iter"
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $end_iter -drc_report_iter_step 10 -verbose 1
 set_thread_count 8
 
 report_design_area

@@ -76,5 +76,10 @@ third trial) it repaired every hold miss (worst +5.0 ps, 0 endpoints) with
 6,158 buffers in 13 minutes, and left setup where the balance had put it
 (-192.7 ps, 1,488 endpoints). The bounded setup pass after it then stopped at
 its first move with GRT-0703 (no routing segment at a pin position) while the
-incremental global route was open; the stage now reports such a stop and goes
-on with the design as the hold repair left it.
+incremental global route was open. A fourth trial ran the same setup pass with
+no incremental route open: it ran, about ten endpoints a minute, and took the
+worst setup from -213.0 to -135.5 ps in its first 40 endpoints (it was stopped
+there). So the stage runs its repairs first and opens the incremental global
+route after them, marking each changed net for it; the setup pass is bounded
+to 60 endpoints, and a setup pass that stops all the same is reported and
+leaves the design as the hold repair left it.

@@ -6,11 +6,11 @@ repair_timing -hold -hold_margin 5 -max_utilization 85 -verbose
 report_cpf_timing "after hold repair"
 # Most setup misses are clock-gate enables, which lose the gated branch's latency (about 160 ps at SS, run
 # grt-1) to the tree; sizing can win part of that. The pass repaired about ten endpoints a minute in a trial
-# (-213 to -135 ps in the first 40), so it is bounded to 60 of them.
+# (-213 to -135 ps in the first 40); -repair_tns 20 bounds it to a fifth of the failing endpoints.
 # With the incremental global route open, this pass stopped at its first move with GRT-0703 (no routing segment
 # at a pin) in a trial, so flow/eco.py opens it only after the repairs. A setup pass that stops all the same is
 # reported and leaves the design as the hold repair left it.
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 60 -max_utilization 85 -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 85 -verbose} message]} {
     puts "cpf eco: setup repair stopped: $message"
 }
 report_cpf_timing "after setup repair"

@@ -80,6 +80,28 @@ incremental global route was open. A fourth trial ran the same setup pass with
 no incremental route open: it ran, about ten endpoints a minute, and took the
 worst setup from -213.0 to -135.5 ps in its first 40 endpoints (it was stopped
 there). So the stage runs its repairs first and opens the incremental global
-route after them, marking each changed net for it; the setup pass is bounded
-to 60 endpoints, and a setup pass that stops all the same is reported and
-leaves the design as the hold repair left it.
+route after them, marking each changed net for it; the setup pass works on
+a fifth of the failing endpoints (``-repair_tns 20``), and a setup pass that
+stops all the same is reported and leaves the design as the hold repair left
+it.
+
+A fifth trial ran the whole stage in that order on the grt-1 database with
+placement parasitics (the clock balance, hold repair, the setup pass, then the
+incremental global route of the changed nets):
+
+.. code-block:: text
+
+   after the balance      setup -192.7 ps, TNS -40,010.6 ps, 1,497 endpoints; hold -82.3 ps, 9,375 endpoints
+   after hold repair      setup -192.7 ps, 1,488 endpoints; hold -0.3 ps, 2 endpoints (about 6,100 buffers)
+   after the setup pass   setup -98.2 ps, TNS -11,885.4 ps, 756 endpoints; hold -17.1 ps, 124 endpoints
+                          (1,292 cells resized, 1,227 of them LVT to SLVT, 13 buffers added, 3 removed)
+   cpf eco: 8646 cells new, moved or resized; 12320 nets to route again, 0 had wires, 12320 marked for the global router
+
+The setup pass went through the 297 endpoints that ``-repair_tns 20`` gives
+in about 12 minutes; ``-max_iterations``, tried first as its bound, did not
+bound it. The remaining setup misses are clock-gate enables.
+
+Since the repairs run in about 45 minutes before any detailed routing, and the
+router's first iteration alone takes about 95 minutes at this size, the
+repairs belong ahead of the detailed route, with the ECO left for what
+extraction shows; that order is the next change to the flow.

@@ -142,6 +142,21 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not reached
      - 29,395, 60%
+   * - route-4
+     - bcdf732, with jemalloc and 47 GB of swap
+     - stopped in the router's first iteration, 80% of its workers done
+       after 75 minutes with 48,524 violations; memory rose to 46 GB within
+       each batch of workers and fell to 9 GB after it. The first three
+       iterations each reroute everything, so the whole route would have
+       taken about four hours, which left no time for the ECO and sign-off
+       in the session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 29,395, 60%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -44,17 +44,24 @@ early: place
 
 ci: bench early check-floorplan check-floorplan-bad
 
-# Full sign-off from a clean checkout: the flow to GDS, the sign-off command on every mode and corner, then the
-# project's own checks of what the command does not measure. Every step runs even when an earlier one fails, and
-# the target fails if any did.
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad checks checks-bad views
+# Full sign-off from a clean checkout: the flow to GDS, then the sign-off command on every mode and corner and,
+# beside it, the project's own checks of what the command does not measure (three at a time); the hand-off
+# views come last, since the IR map is drawn from the sign-off run's drop. Every step runs even when another
+# fails, and the target fails if any did. The logs are build/signoff/full.log, own.log and views.log.
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad checks checks-bad
+OWN_JOBS ?= 3
 signoff: gds
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
-	for target in $(OWN_CHECKS); do \
-		echo "=== make $$target"; \
-		$(MAKE) --no-print-directory $$target || { echo "=== make $$target FAILED"; status=1; }; \
-	done; \
+	( $(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/full.rc ) & \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) $(OWN_CHECKS) > $(SIGNOFF_OUT)/own.log 2>&1 || status=1; \
+	wait; \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_OUT)/views.log 2>&1 || status=1; \
+	grep -E "^make.*(Error|\*\*\*)" $(SIGNOFF_OUT)/own.log $(SIGNOFF_OUT)/views.log; \
+	tail -n 60 $(SIGNOFF_OUT)/full.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/full.rc)" = 0 ] || status=1; \
+	echo "own checks and views: $$([ $$status = 0 ] && echo passed || echo 'see above')"; \
 	exit $$status
 
 clean:

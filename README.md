@@ -76,18 +76,20 @@ Open:
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), KLayout,
 Verilator, Icarus Verilog, Python 3, and the machine's `signoff` command, which
-is the project's sign-off. `rumur` (Debian package) is needed only for
-`make model`.
+is the project's sign-off. The routing stages run OpenROAD with jemalloc
+(Debian package `libjemalloc2`); the router held up to 46 GB at a time on this
+design, so a machine with 47 GB needs swap beside it. `rumur` (Debian package)
+is needed only for `make model`.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: bench, mutants, coverage, synthesis and placement, the early sign-off on the placed database, and the floorplan and scan target check (with its failing case) |
 | `make bench`, `make mutants`, `make coverage` | `signoff run signoff/cpf.toml --only ...` on the RTL |
 | `make model` | the cycle model's table and both Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place cts grt route final gds` | ORFS synthesis, then the project's own OpenROAD stages, each saving a database under `build/flow/`, and the KLayout stream |
+| `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages, each saving a database under `build/flow/`, and the KLayout stream. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations (default 64), and `FINAL_FROM=route` takes the final database from the route without the ECO; both serve a first pass that has to reach sign-off within a session |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
-| `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full, then the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map) and the hand-off views, each with its failing case |
+| `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map), each with its failing case, then the hand-off views; logs in `build/signoff/` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC, bump map, pin order, IR map |
 
 `build/` is a scratch folder and is never committed.

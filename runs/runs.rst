@@ -157,6 +157,21 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not reached
      - 29,395, 60%
+   * - route-5
+     - 922eba6 with ``CPF_DROUTE_END_ITER=1``, jemalloc and swap, detailed
+       route of grt-1
+     - the router's first iteration done after 1 h 59 min on 14 threads
+       (peak 47.8 GB) with 75,594 violations, most on M2 (21,363
+       end-of-line keep-out, 4,166 shorts, 8,061 to recheck); the bound of 1
+       let a second iteration start, which was still running when these
+       records were written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 75,594 after iteration 0; 1,602,621 um of wire, 2,247,609 vias
+     - 29,395, 60%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -16,13 +16,14 @@ outline), without its supply wiring: the eight tag RAMs in the north band, the
 20 bump pads on their 50 um grid and the M7 bands reserved for the chip's
 buses.
 
-**Status: not signed off.** The RTL, the testbench, the models and the whole flow to GDS
-exist as committed scripts. The build of the frozen RTL has run through the
-clock tree (run cts-6) and global route with no overflow (run grt-1);
-detailed routing, the ECO, the GDS and the full `signoff run` are the next
-steps of the same build and are reported below only where they have run.
-Setup and hold after the tree, the clock tree's port-register window, and the
-IR estimate are open.
+**Status: not signed off.** The RTL, the testbench, the models and the whole
+flow to GDS exist as committed scripts. The build of the frozen RTL has run
+through the clock tree (run cts-6), global route with no overflow (run grt-1)
+and the detailed router's first iteration (run route-5, 75,594 violations
+after it, two hours on 14 threads). The router's next iterations, the ECO, the
+GDS and the full `signoff run` have not run on a routed database, so there is
+no sign-off verdict and no `runs/signoff.csv`. The ECO's clock balance and
+hold repair were tried on the global-route database (runs/eco.rst).
 
 **RTL freeze.** The RTL is frozen at commit ae35e06 (the RTL files have not
 changed since). The frozen outline is 275.40 x 183.60 um (3:2, 50,563 um²),
@@ -41,11 +42,12 @@ needs a reason from a report, a review or a failing test.
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
 | BIST on the final netlist | passes | passes on the RTL, the synthesized netlist and the netlist after the clock tree; the routed netlist not run yet | `+test=bist`, gate simulation |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | +3.5 ps at placement (ideal clocks); -186.5 ps, 2,340 endpoints at global route (flow estimate, before the ECO) | runs place-6 and grt-1 |
-| hold at SS and FF | at least 0 | -117.7 ps, 10,015 endpoints at global route, before any hold repair but the SI hold cells; the worst are cluster inputs into late-clocked ingress entries | run grt-1 |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | +3.5 ps at placement (ideal clocks); -186.5 ps, 2,340 endpoints at global route; -98.2 ps, 756 endpoints after a trial of the ECO's clock balance, hold and setup repair on the global-route database (placement parasitics); the misses are clock-gate enables | runs place-6 and grt-1; runs/eco.rst |
+| hold at SS and FF | at least 0 | -90.8 ps, 9,507 endpoints at global route with the SDC read after the parasitics (grt-1 read -117.7 ps with it read before them), 9,248 of them input ports into ingress entries; -0.3 ps (2 endpoints) after the trial's hold repair, -17.1 ps (124) after its setup pass | runs grt-1; runs/eco.rst |
 | global route overflow | none | 0, with M2 at 61% and M7 at 5% of its resources | run grt-1 |
-| port registers within 42 ps of the mean clock arrival | every corner | SS -56.1 to +53.5 ps (272 outside), TT -40.4 to +39.5, FF -31.8 to +30.8 | `make check-clock` on run cts-6 |
-| clock slew at TT | at most 60 ps | 68.1 ps | `make check-clock` on run cts-6 |
+| detailed route | no violation | 75,594 after the router's first iteration (most on M2: end-of-line keep-out, shorts, spacing); later iterations not finished | run route-5 |
+| port registers within 42 ps of the mean clock arrival | every corner | SS -56.1 to +53.5 ps (272 outside), TT -40.4 to +39.5, FF -31.8 to +30.8 on the tree of cts-6; SS -14.0 to +32.6, TT -10.9 to +24.8, FF -8.8 to +19.7 after the ECO's clock balance, in a trial on the global-route database | `make check-clock` on cts-6 and on the trial's database; runs/eco.rst |
+| clock slew at TT | at most 60 ps | 68.1 ps on cts-6; 46.7 ps after the clock balance (trial) | `make check-clock`; runs/eco.rst |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
 | cluster, coprocessor and APB port delays | 458, 333 and 5,000 ps | in the SDC, from the mean clock arrival | `constraints/cpf_func.sdc` |
 | SLVT share | at most 32% of cells | 16.9% at synthesis, 8.8% at placement | synthesis of the frozen RTL, run place-6 |
@@ -65,9 +67,11 @@ Closed:
 - scan shift through all 16 chains and the four-state reset simulation, on the placed netlist (`make scan-shift reset-x` with `NETLIST` set to it)
 
 Open:
-- the clock tree: the ungated registers and the RAMs sit on a separate, later branch, port registers spread to -56 and +54 ps at SS against 42 ps, and one leaf's slew is 68 ps at TT (runs/cts.rst); a balanced trunk with every port register at one gating depth is not built yet
-- setup (-207.8 ps) and hold (-87.3 ps) after the tree, which the ECO stage on extracted parasitics is meant to repair and which follow mostly from the tree
-- detailed routing (run route-1) got through fill and pin access and was stopped in its first iteration when the session ended; the ECO, the GDS, the full `signoff run` (`make signoff`), the hand-off views and the gate simulation on the routed netlist have not run, so there is no sign-off verdict and no `runs/signoff.csv` yet
+- detailed routing: the router's first iteration took two hours on 14 threads and left 75,594 violations (run route-5), and each of its first three iterations reroutes everything, so a complete route takes about five hours at this size; the ECO, the GDS, the full `signoff run` (`make signoff`), the hand-off views and the gate simulation on the routed netlist have not run, so there is no sign-off verdict and no `runs/signoff.csv` yet
+- the clock tree as built by the tree stage (cts-6) misses the port window (-56 to +54 ps at SS) and the TT slew (68 ps); the ECO's clock balance meets both in a trial on the global-route database, but it has not run on a routed database
+- setup: -98.2 ps after the trial of the ECO's repairs, all at clock-gate enables, which lose the gated branch's latency (about 160 ps at SS) to the tree; no RTL or tree change for them is made yet
+- hold: met after the trial's hold repair, 124 endpoints (-17.1 ps) again after its setup pass; not yet on extracted parasitics
+- the flow's next change: the ECO's repairs (clock balance, hold, setup) move ahead of the detailed route, which they leave in about 45 minutes, so that the router routes the repaired netlist once
 - static IR drop: the estimate misses 2.4% on VSS (4.77%), worst at the east edge beyond the last bump column and around the east tag RAM
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, and the interface requires at least two cycles
 - CI takes over an hour, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it

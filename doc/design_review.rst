@@ -143,9 +143,13 @@ and the runs on the final netlist.
        FF.
      - The post-tree clock report of run cts-6 (``make check-clock``): port
        registers -56.1 to +53.5 ps from the mean at SS, 272 outside 42 ps,
-       and -31.8 to +30.8 ps at FF, so this case is still open. Planned: a
-       tree with one gating depth for the port registers, and the sign-off
-       clock checks.
+       and -31.8 to +30.8 ps at FF. The registers behind each gate lie
+       within 17 ps of each other, so the spread is in the trunk above the
+       680 gates; the clock balance of the repair stage
+       (``scripts/clock_balance.py``) delays the early gates and gave -14.0
+       to +32.6 ps at SS and -8.8 to +19.7 ps at FF in a trial on the
+       global-route database (runs/eco.rst). Still open until the routed
+       design and the sign-off clock checks show it.
    * - DR-11
      - The IR limit was applied to the throughput run, which delivers about
        0.85 per port, so a grid that just passed 2.4% there would reach about

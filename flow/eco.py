@@ -1,19 +1,23 @@
-"""cpf ECO on the routed database: clock balance, hold and setup repair on extracted parasitics, then an
-incremental global route. Run as a stage: openroad -python -exit flow/eco.py (see flow/flow.mk).
+"""cpf timing repair: clock balance, hold and setup repair, then an incremental global route. It runs twice
+(see flow/flow.mk): ahead of the detailed route on the global-route database (openroad -python -exit
+flow/eco.py --stage repair, placement parasitics, repair.odb), and as the ECO on the routed database
+(--stage eco, extracted parasitics, eco_placed.odb).
 
 Steps, in one session:
-  1. extraction of route.odb for both corners, then the SDC, so that its port budgets count from a register
+  1. the database's parasitics (extracted for the ECO), then the SDC, so that its port budgets count from a register
      near the tree's mean with the wires counted (read before the parasitics, it picked a register 57 ps early
      at SS, run grt-1);
   2. the gated branches balanced and the clock slew mended (scripts/clock_balance.py);
   3. hold repair, then a bounded setup repair (flow/eco_repair.tcl);
   4. legalisation and fill; every net whose pins changed, moved or were resized loses its wires;
-  5. incremental global route of those nets, then eco_placed.odb; flow/eco.tcl routes it in a session of its own,
-     extracts it again and writes the reports and eco.odb.
+  5. incremental global route of those nets, then repair.odb or eco_placed.odb; for the ECO, flow/eco.tcl
+     routes it in a session of its own, extracts it again and writes the reports and eco.odb.
 """
 
 import os
 import sys
+
+import argparse
 
 import odb
 from openroad import Design, Tech
@@ -36,6 +40,16 @@ def log(text):
     print(text, flush=True)
 
 
+# --stage repair runs the same repairs on the global-route database ahead of the detailed route, with
+# placement parasitics, and writes repair.odb; --stage eco (the default) runs them on the routed database with
+# extracted parasitics and writes eco_placed.odb for flow/eco.tcl.
+parser = argparse.ArgumentParser()
+parser.add_argument("--stage", choices=["repair", "eco"], default="eco")
+stage = parser.parse_args().stage
+source, parasitics, output = {"repair": ("grt", "placement", "repair"),
+                              "eco": ("route", "extracted", "eco_placed")}[stage]
+tcl(f"set ::cpf_source {source}")
+tcl(f"set ::cpf_parasitics {parasitics}")
 tcl(f"source {os.path.join(HERE, 'eco_load.tcl')}")
 block = design.getBlock()
 
@@ -65,7 +79,7 @@ nets_before = connections()
 cells_before = cells()
 tcl("remove_fillers")
 
-# 2. clock balance on the extracted parasitics; the ECO legalises once, after all its edits
+# 2. clock balance; the stage legalises once, after all its edits
 balancer = clock_balance.Balancer(design, tcl, estimate=False, log=log)
 balancer.balance(clock="clk", target_offset=15.0)
 balancer.mend_slew()
@@ -116,4 +130,4 @@ log(f"cpf eco: {moved} cells new, moved or resized; {len(changed)} nets to route
 # The detailed route runs in a session of its own (flow/eco.tcl), since the router alone reached 46 GB of this
 # machine's 47 at a fifth of its first iteration in run route-2.
 tcl("global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]")
-tcl("write_db [file join $flow_dir eco_placed.odb]")
+tcl(f"write_db [file join $flow_dir {output}.odb]")

@@ -1,11 +1,12 @@
-# cpf ECO, first part (sourced by flow/eco.py): the routed database, its extracted parasitics and the SDC
+# cpf timing repair, first part (sourced by flow/eco.py, which sets cpf_source and cpf_parasitics): the
+# database, its parasitics and the SDC
 
 source [file join [file dirname [info script]] settings.tcl]
 
 # The SDC's port budgets count from the register nearest the tree's mean arrival, which the SDC picks when it is
 # read. Read before the parasitics, it picked a register that is early once the wires count (397 against a mean
 # of 454 ps at SS, run grt-1), which made every late port register look short of hold. Here the SDC is read after
-# the extracted parasitics.
+# the parasitics.
 define_corners ss ff
 foreach lib [corner_libs SS] {
     read_liberty -corner ss $lib
@@ -13,7 +14,7 @@ foreach lib [corner_libs SS] {
 foreach lib [corner_libs FF] {
     read_liberty -corner ff $lib
 }
-read_db [file join $flow_dir route.odb]
+read_db [file join $flow_dir $::cpf_source.odb]
 set_dont_use $dont_use_cells
 set_cpf_rc
 
@@ -43,10 +44,14 @@ proc report_cpf_timing {label} {
     puts "hold violating endpoints: [sta::endpoint_violation_count min]"
 }
 
-extract_cpf route
+if {$::cpf_parasitics eq "extracted"} {
+    extract_cpf $::cpf_source
+} else {
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
 report_cpf_timing "before repair"
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > [file join $report_dir route_setup.rpt]
-report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $report_dir route_hold.rpt]
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > [file join $report_dir ${::cpf_source}_before_repair_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $report_dir ${::cpf_source}_before_repair_hold.rpt]

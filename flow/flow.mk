@@ -43,12 +43,16 @@ $(eval $(call stage,scan,$(FLOW_DIR)/pdn.odb,$(PROJECT_ROOT)/scripts/scan_swap.t
 $(eval $(call stage,place,$(FLOW_DIR)/scan.odb,$(PROJECT_ROOT)/scripts/scan_stitch.tcl))
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb,))
 $(eval $(call stage,grt,$(FLOW_DIR)/cts.odb,))
-$(eval $(call stage,route,$(FLOW_DIR)/grt.odb,))
-# The ECO is a Python session (flow/eco.py) that sources its Tcl parts and imports the clock balance.
+# The timing repairs of flow/eco.py run once ahead of the detailed route, on the global-route database.
 ECO_FILES := $(addprefix $(PROJECT_ROOT)/,flow/eco.py flow/eco_load.tcl flow/eco_repair.tcl scripts/clock_balance.py)
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/grt.odb $(ECO_FILES) $(STAGE_FILES)
+	mkdir -p $(FLOW_DIR)/logs
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/repair.log -python $(PROJECT_ROOT)/flow/eco.py --stage repair
+$(eval $(call stage,route,$(FLOW_DIR)/repair.odb,))
+# The ECO runs the same Python session (flow/eco.py) on the routed database with extracted parasitics.
 $(FLOW_DIR)/eco_placed.odb: $(FLOW_DIR)/route.odb $(ECO_FILES) $(STAGE_FILES)
 	mkdir -p $(FLOW_DIR)/logs
-	cd $(FLOW_DIR) && $(OPENROAD) -log logs/eco_repair.log -python $(PROJECT_ROOT)/flow/eco.py
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/eco_repair.log -python $(PROJECT_ROOT)/flow/eco.py --stage eco
 $(eval $(call stage,eco,$(FLOW_DIR)/eco_placed.odb,))
 # FINAL_FROM=route takes the final database straight from the detailed route, for a first pass that stops
 # short of the ECO; the flow's own setting is eco.
@@ -86,12 +90,13 @@ $(SIGNOFF_FILES)/synth.v: $(ORFS_RESULTS)/1_2_yosys.v
 	mkdir -p $(SIGNOFF_FILES)
 	cp $< $@
 
-.PHONY: synth floorplan place cts grt route eco final gds image ir-estimate check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt repair route eco final gds image ir-estimate check-floorplan check-floorplan-bad
 synth: $(ORFS_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
+repair: $(FLOW_DIR)/repair.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb

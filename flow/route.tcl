@@ -1,7 +1,7 @@
-# cpf detailed route, with filler and decap cells placed first
+# cpf detailed route of the repaired database (repair.odb), with filler and decap cells placed first
 
 source [file join [file dirname [info script]] settings.tcl]
-load_cpf_corners grt
+load_cpf_corners repair
 
 set report_dir [file join $flow_dir reports]
 file mkdir $report_dir
@@ -25,9 +25,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # which is fixed here.
 set_thread_count $route_threads
 # Each of the router's first three iterations rips up and reroutes everything; on this design the first took
-# about 90 minutes on 14 threads (run route-4). CPF_DROUTE_END_ITER bounds the iterations for a first pass that
-# is meant to reach sign-off within a session, and leaves the violations that the later iterations would mend;
-# the flow's own setting is 64.
+# two hours on 14 threads and left 75,594 violations (run route-5). CPF_DROUTE_END_ITER, the last iteration to
+# run counted from 0, bounds them for a first pass that is meant to reach sign-off within a session, and leaves
+# the violations that the later iterations would mend; the flow's own setting is 64.
 set end_iter 64
 if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
     set end_iter $::env(CPF_DROUTE_END_ITER)

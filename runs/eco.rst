@@ -102,6 +102,9 @@ in about 12 minutes; ``-max_iterations``, tried first as its bound, did not
 bound it. The remaining setup misses are clock-gate enables.
 
 Since the repairs run in about 45 minutes before any detailed routing, and the
-router's first iteration alone takes about 95 minutes at this size, the
+router's first iteration alone takes two hours at this size (run route-5), the
 repairs belong ahead of the detailed route, with the ECO left for what
-extraction shows; that order is the next change to the flow.
+extraction shows. The flow now runs them there as the stage ``repair``
+(``flow/eco.py --stage repair``, placement parasitics, ``repair.odb``), and the
+detailed route reads its database; the ECO runs the same session on the
+routed database with extracted parasitics (``--stage eco``).

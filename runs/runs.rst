@@ -162,9 +162,10 @@ area without the RAMs' share, as report_design_area gives it.
        route of grt-1
      - the router's first iteration done after 1 h 59 min on 14 threads
        (peak 47.8 GB) with 75,594 violations, most on M2 (21,363
-       end-of-line keep-out, 4,166 shorts, 8,061 to recheck); the bound of 1
-       let a second iteration start, which was still running when these
-       records were written
+       end-of-line keep-out, 4,166 shorts, 8,061 to recheck). The bound of 1
+       let a second iteration start (the bound counts the last iteration
+       run, from 0); it was stopped, since it could not end in time for the
+       sign-off in the session, and the process wrote no database
      - n/a
      - n/a
      - n/a

@@ -71,7 +71,7 @@ Open:
 - the clock tree as built by the tree stage (cts-6) misses the port window (-56 to +54 ps at SS) and the TT slew (68 ps); the ECO's clock balance meets both in a trial on the global-route database, but it has not run on a routed database
 - setup: -98.2 ps after the trial of the ECO's repairs, all at clock-gate enables, which lose the gated branch's latency (about 160 ps at SS) to the tree; no RTL or tree change for them is made yet
 - hold: met after the trial's hold repair, 124 endpoints (-17.1 ps) again after its setup pass; not yet on extracted parasitics
-- the flow's next change: the ECO's repairs (clock balance, hold, setup) move ahead of the detailed route, which they leave in about 45 minutes, so that the router routes the repaired netlist once
+- the repairs of the ECO (clock balance, hold, setup) now also run as the stage `repair` ahead of the detailed route (`make repair`); the route of the repaired database has not run
 - static IR drop: the estimate misses 2.4% on VSS (4.77%), worst at the east edge beyond the last bump column and around the east tag RAM
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, and the interface requires at least two cycles
 - CI takes over an hour, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it
@@ -90,7 +90,7 @@ is needed only for `make model`.
 | `bash .ci/run` | the test command: bench, mutants, coverage, synthesis and placement, the early sign-off on the placed database, and the floorplan and scan target check (with its failing case) |
 | `make bench`, `make mutants`, `make coverage` | `signoff run signoff/cpf.toml --only ...` on the RTL |
 | `make model` | the cycle model's table and both Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages, each saving a database under `build/flow/`, and the KLayout stream. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations (default 64), and `FINAL_FROM=route` takes the final database from the route without the ECO; both serve a first pass that has to reach sign-off within a session |
+| `make synth floorplan place cts grt repair route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages, each saving a database under `build/flow/`, and the KLayout stream. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations (default 64), and `FINAL_FROM=route` takes the final database from the route without the ECO; both serve a first pass that has to reach sign-off within a session |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map), each with its failing case, then the hand-off views; logs in `build/signoff/` |

@@ -173,6 +173,22 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 75,594 after iteration 0; 1,602,621 um of wire, 2,247,609 vias
      - 29,395, 60%
+   * - repair-1
+     - 839971c, ``make repair`` on grt-1 (clock balance, hold repair,
+       setup pass; placement parasitics; 8 threads)
+     - after the clock balance: setup -192.7 ps, 1,497 endpoints; hold
+       -82.3 ps, 9,375 endpoints. After the hold repair: hold +5.0 ps, 0
+       endpoints. The setup pass had reached -88.6 ps after 570 endpoints
+       (worst: ``rst_n`` into the first reset synchronizer stage, under its
+       833 ps maximum delay) when these records were written, slower than
+       the single-threaded trial, which ended after 316
+     - -88.6 (in progress)
+     - n/a
+     - 1,488 before the pass
+     - +5.0 ps, 0 endpoints before the setup pass
+     - n/a
+     - not reached
+     - not recorded
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

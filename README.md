@@ -22,8 +22,10 @@ through the clock tree (run cts-6), global route with no overflow (run grt-1)
 and the detailed router's first iteration (run route-5, 75,594 violations
 after it, two hours on 14 threads). The router's next iterations, the ECO, the
 GDS and the full `signoff run` have not run on a routed database, so there is
-no sign-off verdict and no `runs/signoff.csv`. The ECO's clock balance and
-hold repair were tried on the global-route database (runs/eco.rst).
+no sign-off verdict and no `runs/signoff.csv`. The timing repairs (clock
+balance, hold, setup) now run as their own stage between global and detailed
+route; they were tried on the global-route database (runs/eco.rst, run
+repair-1).
 
 **RTL freeze.** The RTL is frozen at commit ae35e06 (the RTL files have not
 changed since). The frozen outline is 275.40 x 183.60 um (3:2, 50,563 um²),

@@ -6,7 +6,8 @@ repair_timing -hold -hold_margin 5 -max_utilization 85 -verbose
 report_cpf_timing "after hold repair"
 # Most setup misses are clock-gate enables, which lose the gated branch's latency (about 160 ps at SS, run
 # grt-1) to the tree; sizing can win part of that. The pass repaired about ten endpoints a minute in a trial
-# (-213 to -135 ps in the first 40); -repair_tns 20 bounds it to a fifth of the failing endpoints.
+# (-213 to -135 ps in the first 40); -repair_tns 20 bounds it to a fifth of the failing endpoints. That bound
+# did not hold in run repair-1 on 8 threads, which went on past 630 endpoints without gain after -88.6 ps.
 # With the incremental global route open, this pass stopped at its first move with GRT-0703 (no routing segment
 # at a pin) in a trial, so flow/eco.py opens it only after the repairs. A setup pass that stops all the same is
 # reported and leaves the design as the hold repair left it.

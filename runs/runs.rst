@@ -178,11 +178,13 @@ area without the RAMs' share, as report_design_area gives it.
        setup pass; placement parasitics; 8 threads)
      - after the clock balance: setup -192.7 ps, 1,497 endpoints; hold
        -82.3 ps, 9,375 endpoints. After the hold repair: hold +5.0 ps, 0
-       endpoints. The setup pass had reached -88.6 ps after 570 endpoints
+       endpoints. The setup pass reached -88.6 ps after about 500 endpoints
        (worst: ``rst_n`` into the first reset synchronizer stage, under its
-       833 ps maximum delay) when these records were written, slower than
-       the single-threaded trial, which ended after 316
-     - -88.6 (in progress)
+       833 ps maximum delay) and then went on past 630 without gain, TNS
+       swinging around -18,500 ps, so it was stopped and wrote no database;
+       the single-threaded trial had ended after 316. The pass needs a bound
+       that holds (``-max_iterations`` did not)
+     - -88.6 (stopped)
      - n/a
      - 1,488 before the pass
      - +5.0 ps, 0 endpoints before the setup pass

@@ -73,7 +73,7 @@ Open:
 - the clock tree as built by the tree stage (cts-6) misses the port window (-56 to +54 ps at SS) and the TT slew (68 ps); the ECO's clock balance meets both in a trial on the global-route database, but it has not run on a routed database
 - setup: -98.2 ps after the trial of the ECO's repairs, all at clock-gate enables, which lose the gated branch's latency (about 160 ps at SS) to the tree; no RTL or tree change for them is made yet
 - hold: met after the trial's hold repair, 124 endpoints (-17.1 ps) again after its setup pass; not yet on extracted parasitics
-- the repairs of the ECO (clock balance, hold, setup) now also run as the stage `repair` ahead of the detailed route (`make repair`); the route of the repaired database has not run
+- the repairs of the ECO (clock balance, hold, setup) now also run as the stage `repair` ahead of the detailed route (`make repair`); its first run (repair-1) met hold, but its setup pass stopped gaining at -88.6 ps and went on without end, so it was stopped: the setup pass needs a bound that holds, and the route of a repaired database has not run
 - static IR drop: the estimate misses 2.4% on VSS (4.77%), worst at the east edge beyond the last bump column and around the east tag RAM
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, and the interface requires at least two cycles
 - CI takes over an hour, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it

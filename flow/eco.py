@@ -48,6 +48,7 @@ parser.add_argument("--stage", choices=["repair", "eco"], default="eco")
 stage = parser.parse_args().stage
 source, parasitics, output = {"repair": ("grt", "placement", "repair"),
                               "eco": ("route", "extracted", "eco_placed")}[stage]
+tcl(f"set ::cpf_stage {stage}")
 tcl(f"set ::cpf_source {source}")
 tcl(f"set ::cpf_parasitics {parasitics}")
 tcl(f"source {os.path.join(HERE, 'eco_load.tcl')}")

@@ -11,10 +11,16 @@ report_cpf_timing "after hold repair"
 # With the incremental global route open, this pass stopped at its first move with GRT-0703 (no routing segment
 # at a pin) in a trial, so flow/eco.py opens it only after the repairs. A setup pass that stops all the same is
 # reported and leaves the design as the hold repair left it.
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 85 -verbose} message]} {
-    puts "cpf eco: setup repair stopped: $message"
+# Since no option bounded it (run repair-1), the stage ahead of the detailed route (::cpf_stage repair) leaves
+# the setup pass out and takes the route from the clock balance and hold repair; the ECO keeps the pass.
+if {$::cpf_stage eq "repair"} {
+    puts "cpf eco: setup pass left out in stage repair (no bound held in run repair-1)"
+} else {
+    if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 85 -verbose} message]} {
+        puts "cpf eco: setup repair stopped: $message"
+    }
+    report_cpf_timing "after setup repair"
 }
-report_cpf_timing "after setup repair"
 detailed_placement
 
 # Each flavour needs fillers of its own implant beside it, so both sets are given.

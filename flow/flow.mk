@@ -67,9 +67,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(FLOW_DIR)/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	$(FLOW_DIR)/cpf_bump.lef
+# The bump cells are drawn in 1 nm units and the kit's cells in 0.25 nm. Merged as they were, the later file's
+# unit was taken for the whole layout, which came out four times too large (run signoff-1), so the bump cells
+# are rewritten in the kit's unit first.
 GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	$(FLOW_DIR)/cpf_bump.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(FLOW_DIR)/cpf_bump_kit.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(PROJECT_ROOT)/scripts/gds_units.py
+	$(PYTHON) $(PROJECT_ROOT)/scripts/gds_units.py $(FLOW_DIR)/cpf_bump.gds $(FLOW_DIR)/cpf_bump_kit.gds --dbu 0.00025
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)

@@ -191,6 +191,36 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not reached
      - not recorded
+   * - repair-2
+     - 627b735, ``make repair`` on grt-1 (clock balance, hold repair, no
+       setup pass; placement parasitics; 8 threads)
+     - repair.odb after 15 min: 6,158 hold buffers, 7,423 cells new, moved
+       or resized, 9,929 nets marked for the incremental global route. Setup
+       -213.0 ps (2,065 endpoints) before, -192.7 ps (1,497) after the clock
+       balance, -192.7 ps (1,488) after the hold repair; hold -90.8 ps (9,507)
+       before, +5.0 ps (0) after
+     - -192.7
+     - -39,785
+     - 1,488
+     - +5.0 ps, 0 endpoints
+     - n/a
+     - not reached
+     - not recorded
+   * - route-6
+     - 627b735 with ``CPF_DROUTE_END_ITER=0``, jemalloc and swap, detailed
+       route of repair-2
+     - route.odb after the router's first iteration only: 2 h 01 min on 14
+       threads (peak 47.8 GB), 73,591 violations left, most on M2 (20,985
+       end-of-line keep-out, 4,075 shorts, 7,709 to recheck) and M3 to M4
+       (spacing, shorts, cut spacing on V3 and V4). Signals on M2 to M7,
+       nothing on M8 and M9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 73,591 after iteration 0; 1,566,692 um of wire, 2,220,859 vias
+     - 29,881, 61%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

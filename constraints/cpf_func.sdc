@@ -68,10 +68,13 @@ set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # resets
-set_input_delay {*}$core_clock -max 417 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock -max 5000 [get_ports presetn]
-set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
+# The reset budgets count from the clock's edge at its source, not from the mean arrival: the bounds below
+# ignore clock latency at the capturing register, so an input delay that carried the tree's mean arrival
+# would charge that latency to the path once (66.6 ps of false miss at SS in run signoff-1).
+set_input_delay -clock clk -max 417 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 5000 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 # Both resets are asynchronous and reach only the first stage of their synchronizers, so each is bounded to one
 # period of its own clock, input delay included, and hold is left to the synchronizer.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]

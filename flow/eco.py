@@ -1,4 +1,4 @@
-"""cpf timing repair: clock balance, hold and setup repair, then an incremental global route. It runs twice
+"""cpf timing repair: clock balance, hold and setup repair, then a global route. It runs twice
 (see flow/flow.mk): ahead of the detailed route on the global-route database (openroad -python -exit
 flow/eco.py --stage repair, placement parasitics, repair.odb), and as the ECO on the routed database
 (--stage eco, extracted parasitics, eco_placed.odb).
@@ -10,8 +10,9 @@ Steps, in one session:
   2. the gated branches balanced and the clock slew mended (scripts/clock_balance.py);
   3. hold repair, then a bounded setup repair (flow/eco_repair.tcl);
   4. legalisation and fill; every net whose pins changed, moved or were resized loses its wires;
-  5. incremental global route of those nets, then repair.odb or eco_placed.odb; for the ECO, flow/eco.tcl
-     routes it in a session of its own, extracts it again and writes the reports and eco.odb.
+  5. ahead of the detailed route, a global route of the whole design, which fails if any signal net is left
+     without guides, then repair.odb; for the ECO, an incremental global route of the changed nets, then
+     eco_placed.odb, which flow/eco.tcl routes in a session of its own, extracts again and reports as eco.odb.
 """
 
 import os
@@ -106,10 +107,30 @@ for name, state in cells().items():
         net = iterm.getNet()
         if net is not None and not net.isSpecial():
             changed.add(net.getName())
-# 5. incremental global route of those nets. The repairs run before it is opened: with it open, the setup
-# pass stopped at its first move with GRT-0703 in a trial, and without it the same pass ran. The global router
-# learns of a changed net when its pins change while the increment is open, so each changed net's first pin is
-# taken off and put back; the wires of each changed net are removed.
+# 5. global route of those nets
+# In run route-6 the incremental route below gave no guides to the 6,655 nets that the repairs had made (hold
+# buffers and clock delay cells), so the detailed router left them open: in a session that starts from a
+# database, the increment knows only the nets that existed when it opened. The stage ahead of the detailed route
+# therefore routes the whole design again, as the global-route stage does.
+if stage == "repair":
+    tcl("set_global_routing_layer_adjustment M2 0.5")
+    tcl("set_global_routing_layer_adjustment M3 0.3")
+    tcl("set_global_routing_layer_adjustment M4-M7 0.15")
+    tcl("pin_access")
+    tcl("global_route -congestion_iterations 50 -congestion_report_file [file join $report_dir repair_congestion.rpt]")
+    unrouted = [n.getName() for n in block.getNets()
+                if not n.isSpecial() and n.getITermCount() + n.getBTermCount() > 1 and not n.getGuides()]
+    log(f"cpf eco: {len(unrouted)} nets without a global route")
+    if unrouted:
+        raise RuntimeError(f"cpf eco: no global route for {', '.join(unrouted[:5])} and more")
+    tcl(f"write_db [file join $flow_dir {output}.odb]")
+    sys.exit(0)
+
+# The ECO keeps the incremental route. The repairs run before it is opened: with it open, the setup pass stopped
+# at its first move with GRT-0703 in a trial, and without it the same pass ran. The global router learns of a
+# changed net when its pins change while the increment is open, so each changed net's first pin is taken off and
+# put back; the wires of each changed net are removed. Nets that the repairs create get no guide this way (run
+# route-6), which this stage does not yet mend.
 tcl("global_route -start_incremental")
 destroyed = 0
 touched = 0

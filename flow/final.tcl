@@ -16,6 +16,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 report_design_area
+puts "cpf final: ports without a buffer: [llength [unbuffered_ports]] [lrange [unbuffered_ports] 0 9]"
 
 write_db [file join $flow_dir final.odb]
 write_def [file join $flow_dir final.def]

@@ -85,9 +85,15 @@ foreach {net_name kind} {VDD POWER VSS GROUND} {
     $bterm setSigType $kind
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "cpf_bump_[string tolower $net_name]"} continue
-        set box [$inst getBBox]
+        # one pin a pad, with the pad's own M9 shapes (the rails and bars of its ladder)
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        lassign [$inst getOrigin] origin_x origin_y
+        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                odb::dbBox_create $pin $m9 [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
+                    [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]
+            }
+        }
         $pin setPlacementStatus FIRM
     }
 }

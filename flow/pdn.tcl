@@ -38,13 +38,16 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 
 # M8 and M9 mesh
 # M8 runs under every pad, at its widest (2 um) with the 1 um spacing that wide lines need. M9 straps fill the
-# 34 um channels between the 16 um pad columns only, one 14 um strap per supply 2 um from the pads, because a
-# strap through a column would cross pads of both supplies.
+# 34 um channels between the 16 um pad columns only, because a strap through a column would cross pads of
+# both supplies. M9 may be at most 2 um wide (M9.W.5; one 14 um strap a supply broke it in run signoff-1), so
+# each supply has five 2 um straps 1 um apart in each channel, 2.5 um from the pads.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 set bump_pitch 50.0
 set bump_pad 16.0
 set channel_start [expr {25.0 + $bump_pad / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width 14.0 -spacing 2.0 -pitch $bump_pitch -offset [expr {$channel_start + 2.0 - $core_left}]
+# pdngen's offset places the first strap's centre; the ten straps span 29 um, centred in the channel.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $bump_pitch \
+    -nets {VDD VDD VDD VDD VDD VSS VSS VSS VSS VSS} -offset [expr {$channel_start + 3.5 - $core_left}]
 
 # vias
 add_pdn_connect -grid core -layers {M1 M2}

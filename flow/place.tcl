@@ -20,6 +20,43 @@ report_design_area
 # scan chains by location
 source [file join $project_root scripts scan_stitch.tcl]
 
+# port buffers
+# Sign-off asks for a buffer on every digital port; without this step 24 inputs met logic directly (run
+# signoff-1). They go in once the chains are stitched, since stitching rewires the scan ports. buffer_ports
+# passes over inputs held by case analysis (scan_en).
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# insert_buffer crashed here (SIGSEGV in makeNewInstName), so the rest get their buffer by odb: the port keeps
+# its net and drives the buffer, whose new net takes every other pin.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port [unbuffered_ports] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set name [string map {[ _ ] _} $port]
+    set buffered_net [odb::dbNet_create $block port_buffer_net_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered_net
+    } else {
+        [$buffer findITerm A] connect $buffered_net
+        [$buffer findITerm Y] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_buffer_master getWidth])}] \
+        [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$port_buffer_master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts "cpf place: port buffer for $port by odb"
+}
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered] > 0} {
+    error "cpf place: ports without a buffer: [lrange $unbuffered 0 9]"
+}
+
 # ties near their loads
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
@@ -56,4 +93,5 @@ puts [format "placed cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $sl
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > [file join $report_dir place_setup.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir place_electrical.rpt]
 
+puts "cpf place: ports without a buffer: [llength [unbuffered_ports]]"
 write_db [file join $flow_dir place.odb]

@@ -102,6 +102,30 @@ proc free_scan_enable {} {
     set_false_path -from [get_ports scan_en]
 }
 
+# Ports whose net does not meet a single buffer: an input whose net has other loads or a non-buffer load, an
+# output whose driver is not a buffer. Clock and supply ports are left out, since the clock tree's root buffer
+# and the bumps serve them, and so are inputs that nothing reads.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in {clk pclk}} continue
+        set iterms [$net getITerms]
+        # an input that nothing reads needs no buffer
+        if {[llength $iterms] == 0} continue
+        set buffered [expr {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1}]
+        if {$buffered} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            set buffered [expr {[string match BUF* [$master getName]]}]
+        }
+        if {!$buffered} {
+            lappend ports [$bterm getName]
+        }
+    }
+    return $ports
+}
+
 set_thread_count 8
 set route_threads 14
 # the kit's SIMPLE libraries carry timing groups on output pins

@@ -73,6 +73,7 @@ def main():
                         f"({len(fitting - set(sites))} left out, {len(set(sites) - fitting)} off the die)")
 
     # bump cells and pins at the sites
+    # each pin of a supply is the set of its shapes (layer and rectangle)
     pins = {net: set() for net in SUPPLIES}
     for net in SUPPLIES:
         bterm = block.findBTerm(net)
@@ -80,8 +81,8 @@ def main():
             failures.append(f"no {net} pin")
             continue
         for pin in bterm.getBPins():
-            for box in pin.getBoxes():
-                pins[net].add((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            pins[net].add(frozenset((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                    for box in pin.getBoxes()))
     for name, net, x, y in sites.values():
         inst = block.findInst(name)
         if inst is None or inst.getMaster().getName() != f"cpf_bump_{net.lower()}":
@@ -90,9 +91,13 @@ def main():
         box = inst.getBBox()
         if (box.xMin() + box.xMax()) // 2 != x or (box.yMin() + box.yMax()) // 2 != y or not inst.isPlaced():
             failures.append(f"{name}: the cell is not placed on its site")
-        shape = ("M9", box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        if shape not in pins.get(net, set()):
-            failures.append(f"{name}: no {net} pin shape on M9 over the pad")
+        # the pin over the pad has exactly the pad cell's M9 shapes, placed with it
+        origin_x, origin_y = inst.getOrigin()
+        shape = frozenset(("M9", origin_x + g.xMin(), origin_y + g.yMin(), origin_x + g.xMax(), origin_y + g.yMax())
+                          for mpin in inst.getMaster().findMTerm(net).getMPins() for g in mpin.getGeometry()
+                          if g.getTechLayer() is not None and g.getTechLayer().getName() == "M9")
+        if not shape or shape not in pins.get(net, set()):
+            failures.append(f"{name}: no {net} pin with the pad's M9 shapes over the pad")
         pins.get(net, set()).discard(shape)
     for net in SUPPLIES:
         if pins[net]:
@@ -113,7 +118,7 @@ def main():
         for failure in failures:
             print(f"check_bumps: FAIL {failure}")
         sys.exit(1)
-    print("check_bumps: every site has its bump cell and one M9 pin of its net, and no other supply pin exists")
+    print("check_bumps: every site has its bump cell and one pin of its net with the pad's M9 shapes, and no other supply pin exists")
 
 
 if __name__ == "__main__":

@@ -397,11 +397,17 @@ def main():
         bterm = block.findBTerm(net)
         if not check(bterm is not None, f"bumps: no {net} pin"):
             continue
+        # one pin a pad: the outline of its shapes is the pad's
         found = set()
         for pin in bterm.getBPins():
+            outline = None
             for box in pin.getBoxes():
                 check(box.getTechLayer().getName() == "M9", f"bumps: a {net} pin shape is not on M9")
-                found.add(box_of(box))
+                shape = box_of(box)
+                outline = shape if outline is None else (min(outline[0], shape[0]), min(outline[1], shape[1]),
+                                                          max(outline[2], shape[2]), max(outline[3], shape[3]))
+            if outline is not None:
+                found.add(outline)
         check(found == expected.get(net, set()),
               f"bumps: {net} pins are not exactly its {len(expected.get(net, ()))} pads "
               f"({len(found - expected.get(net, set()))} extra, {len(expected.get(net, set()) - found)} missing)")

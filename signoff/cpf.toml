@@ -25,6 +25,18 @@ sdc = ["constraints/cpf_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/model/fakeregfile_128x64.v"]
 
+# The bump cells are the project's own, written by scripts/bump_map.py in the floorplan stage; the GDS rule
+# rewrites their layout in the kit's unit. They hold only the M9 pad of their supply.
+[[macro]]
+name = "cpf_bump_vdd"
+gds = "build/flow/cpf_bump_kit.gds"
+lef = "build/flow/cpf_bump.lef"
+
+[[macro]]
+name = "cpf_bump_vss"
+gds = "build/flow/cpf_bump_kit.gds"
+lef = "build/flow/cpf_bump.lef"
+
 [power]
 workload = "test=peak"
 

@@ -25,8 +25,10 @@ source [file join $project_root scripts scan_stitch.tcl]
 # signoff-1). They go in once the chains are stitched, since stitching rewires the scan ports. buffer_ports
 # passes over inputs held by case analysis (scan_en).
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-# insert_buffer crashed here (SIGSEGV in makeNewInstName), so the rest get their buffer by odb: the port keeps
-# its net and drives the buffer, whose new net takes every other pin.
+# insert_buffer crashed here (SIGSEGV in makeNewInstName), so the rest get their buffer by odb. An input keeps
+# its net, which then drives only the buffer, and the buffer's new net takes every other pin. An output gets a
+# net of its own from the buffer, whose input joins the old net: in run place-7 some outputs shared one tied net,
+# and a buffer ahead of the shared net left each of them still sharing.
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach port [unbuffered_ports] {
@@ -34,21 +36,24 @@ foreach port [unbuffered_ports] {
     set net [$bterm getNet]
     set name [string map {[ _ ] _} $port]
     set buffered_net [odb::dbNet_create $block port_buffer_net_$name]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered_net
-    }
     set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
     if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffered_net
+        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $buffered_net
     } else {
-        [$buffer findITerm A] connect $buffered_net
-        [$buffer findITerm Y] connect $net
+        $bterm disconnect
+        $bterm connect $buffered_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered_net
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_buffer_master getWidth])}] \
-        [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$port_buffer_master getHeight])}]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}] \
+        [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
     $buffer setPlacementStatus PLACED
     puts "cpf place: port buffer for $port by odb"
 }

@@ -221,6 +221,92 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 73,591 after iteration 0; 1,566,692 um of wire, 2,220,859 vias
      - 29,881, 61%
+   * - place-7
+     - 78cda0c (port buffers after stitching, M9 within 2 um, reset input
+       delays from the clock edge)
+     - stopped by its own check after global placement and stitching (70
+       min): eight ``apb_prdata`` outputs shared one tied net, and the buffer
+       put ahead of the shared net left them sharing it; each output now gets
+       a net of its own behind its buffer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - n/a
+     - n/a
+   * - grid-1
+     - 78cda0c, the power grid database (pdn.odb) streamed alone
+     - ``signoff run -D stage=pdncheck --only drc`` on the grid, taps and
+       bump pads: the deck's 258 rules give 0 markers in 107 of 532 windows
+       (M9.W.5 and the via rules included; 80,189 markers in the five rules
+       that stock blocks break are not judged); its cell comparison fails, as
+       it must, since the logic is not placed yet
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 on the grid
+     - n/a
+   * - place-8
+     - 78cda0c with each unbuffered output on a net of its own behind its
+       buffer (the place-7 fix, committed next)
+     - detailed placement; every port buffered (``cpf place: ports without a
+       buffer: 0``), SLVT 8.6% of 135,494 cells
+     - +3.5
+     - 0
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 25,005, 51%
+   * - cts-7
+     - as place-8
+     - clock tree, RAM clock buffers, 27,779 SI hold cells
+     - -206.6
+     - -72,657.6
+     - 2,018
+     - -70.5 ps, 8,857 endpoints
+     - n/a
+     - not run
+     - 29,401, 60%
+   * - gate-clone-1
+     - scratch run from place-8, not part of the flow
+     - clock tree with each clock gate cloned per 12 registers and no tree
+       below the gates (runs/clock_gates.rst); not adopted
+     - -162.1
+     - -89,870.1
+     - 2,461
+     - -136.7 ps, 9,053 endpoints
+     - n/a
+     - not run
+     - not recorded
+   * - grt-2
+     - as place-8
+     - global route: overflow 0, M2 at 61.4% and M7 at 4.5% of resources,
+       1,932,163 um; then electrical repair
+     - -207.7
+     - -101,532.2
+     - 2,203
+     - -85.7 ps, 9,467 endpoints
+     - n/a
+     - not run
+     - 29,403, 61%
+   * - repair-3
+     - as place-8, repair stage with the full global route after the repairs
+     - repair.odb: setup -212.0 ps (2,051 endpoints) before, -191.7 ps
+       (1,529) after the clock balance, -191.7 ps (1,528) after the hold
+       repair (4,647 hold buffers); hold -69.2 ps (8,869) before, +5.0 ps
+       (0) after; the global route after it left 0 signal nets without
+       guides (route-6 had 6,655)
+     - -191.7
+     - -41,148.9
+     - 1,528
+     - +5.0 ps, 0 endpoints
+     - n/a
+     - not run
+     - not recorded
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -17,15 +17,21 @@ outline), without its supply wiring: the eight tag RAMs in the north band, the
 buses.
 
 **Status: not signed off.** The RTL, the testbench, the models and the whole
-flow to GDS exist as committed scripts. The build of the frozen RTL has run
-through the clock tree (run cts-6), global route with no overflow (run grt-1)
-and the detailed router's first iteration (run route-5, 75,594 violations
-after it, two hours on 14 threads). The router's next iterations, the ECO, the
-GDS and the full `signoff run` have not run on a routed database, so there is
-no sign-off verdict and no `runs/signoff.csv`. The timing repairs (clock
-balance, hold, setup) now run as their own stage between global and detailed
-route; they were tried on the global-route database (runs/eco.rst, run
-repair-1).
+flow to GDS exist as committed scripts. The first full sign-off, run
+signoff-1 (`make signoff FINAL_FROM=route` at commit 627b735 on the router's
+first iteration, run route-6), was cut short by a machine shutdown before its
+verdict: lock, size, design, structure, grid, bench, equivalence, crossings,
+coverage, gate simulation (throughput and BIST on the final netlist included),
+mutants, macros, placement, rtl, power and corners passed; LVS, DRC,
+parasitics, electrical and slack failed, and routing, IR, clocks and the
+constraint checks had not reported (runs/signoff-1.rst). The causes found
+there are mended in the flow: the GDS unit of the bump cells, the nets that
+the repair stage left without guides, the port buffers, the M9 width of the
+bump pads and straps, and the reset input delays. Setup at the clock-gate
+enables and hold after the route stay open. The rebuild of this commit's flow
+has reached the repair stage (run repair-3: hold met, 0 nets without guides);
+its detailed route and a second full sign-off have not finished, so there is
+no sign-off verdict and no `runs/signoff.csv` yet.
 
 **RTL freeze.** The RTL is frozen at commit ae35e06 (the RTL files have not
 changed since). The frozen outline is 275.40 x 183.60 um (3:2, 50,563 um²),
@@ -38,16 +44,16 @@ needs a reason from a report, a review or a failing test.
 | target | specification | result | from |
 |---|---|---|---|
 | throughput, sustained uniform random load | at least 850 permille per port | 874 permille (RTL); 868 to 874 on the synthesized netlist from four starts | `+test=throughput`; gate simulation `signoff run --only gatesim` on the synthesized netlist of the frozen RTL |
-| throughput on the final netlist | at least 850 permille | passes (at least 850, the run's own bar) on the scan-stitched netlist after the clock tree from four starts; the routed netlist not run yet | gate simulation, `-D stage=cts` |
+| throughput on the final netlist | at least 850 permille | passes (at least 850, the run's own bar) on the synthesized and the routed netlist (gate simulation, 24 of 24 runs) | run signoff-1, `signoff run` check gatesim |
 | request latency, no contention | at most 5 cycles | 5 | `+test=latency`, RTL |
 | response latency, no contention | at most 6 cycles | 6 | `+test=latency`, RTL |
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
-| BIST on the final netlist | passes | passes on the RTL, the synthesized netlist and the netlist after the clock tree; the routed netlist not run yet | `+test=bist`, gate simulation |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | +3.5 ps at placement (ideal clocks); -186.5 ps, 2,340 endpoints at global route; -98.2 ps, 756 endpoints after a trial of the ECO's clock balance, hold and setup repair on the global-route database (placement parasitics); the misses are clock-gate enables | runs place-6 and grt-1; runs/eco.rst |
-| hold at SS and FF | at least 0 | -90.8 ps, 9,507 endpoints at global route with the SDC read after the parasitics (grt-1 read -117.7 ps with it read before them), 9,248 of them input ports into ingress entries; -0.3 ps (2 endpoints) after the trial's hold repair, -17.1 ps (124) after its setup pass | runs grt-1; runs/eco.rst |
-| global route overflow | none | 0, with M2 at 61% and M7 at 5% of its resources | run grt-1 |
-| detailed route | no violation | 75,594 after the router's first iteration (most on M2: end-of-line keep-out, shorts, spacing); later iterations not finished | run route-5 |
+| BIST on the final netlist | passes | passes on the RTL, the synthesized and the routed netlist | run signoff-1, check gatesim |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -186.7 ps, 1,854 of 56,881 endpoints (func), all at clock-gate enables; flow: +3.5 ps at placement (ideal clocks), -206.6 ps after the tree, -191.7 ps (1,528) after the repair stage | run signoff-1 (route-6 database); runs place-8, cts-7, repair-3; runs/clock_gates.rst |
+| hold at SS and FF | at least 0 | sign-off: SS -39.5 ps (789 endpoints), TT -36.7 ps (1,777), FF -50.5 ps (3,914) on the route without the ECO; flow: +5.0 ps after the repair stage (global-route parasitics) | run signoff-1; run repair-3 |
+| global route overflow | none | 0, with M2 at 61.4% and M7 at 4.5% of its resources | run grt-2 |
+| detailed route | no violation | 73,591 after the router's first iteration (most on M2: end-of-line keep-out, shorts, spacing); later iterations not run | run route-6 |
 | port registers within 42 ps of the mean clock arrival | every corner | SS -56.1 to +53.5 ps (272 outside), TT -40.4 to +39.5, FF -31.8 to +30.8 on the tree of cts-6; SS -14.0 to +32.6, TT -10.9 to +24.8, FF -8.8 to +19.7 after the ECO's clock balance, in a trial on the global-route database | `make check-clock` on cts-6 and on the trial's database; runs/eco.rst |
 | clock slew at TT | at most 60 ps | 68.1 ps on cts-6; 46.7 ps after the clock balance (trial) | `make check-clock`; runs/eco.rst |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -67,16 +73,19 @@ Closed:
 - on the clock tree database (`signoff run signoff/cpf.toml -D stage=cts --only logic,gatesim`, then `--only crossings` after the configuration fix): size, structure, crossings, RTL-to-netlist and netlist equivalence pass, and gate simulation passes all twelve runs from four starts on both the synthesized netlist and the scan-stitched netlist after the tree (throughput and BIST included)
 - synthesis, the floorplan with the frozen outline, 20 bump sites and the M7 bands, the power grid, scan swap and stitching, timing-driven placement with setup met (run place-6), and the early sign-off on the placed database
 - scan shift through all 16 chains and the four-state reset simulation, on the placed netlist (`make scan-shift reset-x` with `NETLIST` set to it)
+- in the full sign-off of the routed route-6 database (run signoff-1): lock, size, design, structure, grid, bench (16 of 16), equivalence, crossings, coverage, gate simulation of the synthesized and routed netlists (24 of 24), mutants, macros, placement, rtl, power and corners passed; the project's own checks ran beside it and failed on their bad cases as they must
+- the layout deck on the power grid with the bump pads and taps alone (run grid-1): 0 markers in 107 of 532 windows after the M9 straps and pads were kept within the 2 um M9 width
+- every signal port has a buffer after placement (place-8), and the early sign-off and `make check-floorplan` (with its failing cases) pass on the place-8 database
 
 Open:
-- detailed routing: the router's first iteration took two hours on 14 threads and left 75,594 violations (run route-5), and each of its first three iterations reroutes everything, so a complete route takes about five hours at this size; the ECO, the GDS, the full `signoff run` (`make signoff`), the hand-off views and the gate simulation on the routed netlist have not run, so there is no sign-off verdict and no `runs/signoff.csv` yet
-- the clock tree as built by the tree stage (cts-6) misses the port window (-56 to +54 ps at SS) and the TT slew (68 ps); the ECO's clock balance meets both in a trial on the global-route database, but it has not run on a routed database
-- setup: -98.2 ps after the trial of the ECO's repairs, all at clock-gate enables, which lose the gated branch's latency (about 160 ps at SS) to the tree; no RTL or tree change for them is made yet
-- hold: met after the trial's hold repair, 124 endpoints (-17.1 ps) again after its setup pass; not yet on extracted parasitics
-- the repairs of the ECO (clock balance, hold, setup) now also run as the stage `repair` ahead of the detailed route (`make repair`); its first run (repair-1) met hold, but its setup pass stopped gaining at -88.6 ps and went on without end, so it was stopped: the setup pass needs a bound that holds, and the route of a repaired database has not run
-- static IR drop: the estimate misses 2.4% on VSS (4.77%), worst at the east edge beyond the last bump column and around the east tag RAM
+- a full `make signoff` to its verdict: run signoff-1 stopped with the machine before routing, IR, clocks and the constraint checks reported; a rebuild with the fixes from it has reached the repair stage (repair-3), and its route and sign-off have not finished
+- detailed routing: the router's first iteration takes two hours on 14 threads and leaves about 74,000 violations (runs route-5, route-6), and each of its first three iterations reroutes everything, so a complete route takes about five hours at this size and has not fitted in a session with sign-off after it
+- setup: -186.7 ps at sign-off (signoff-1), all at clock-gate enables; the worst paths lose about 190 ps to the gated branch's depth and carry about 400 ps of repeaters from the sender side of a link to its stage-2 buffer within one cycle; cloning the gates (trial gate-clone-1) gained 44.5 ps at the worst path but failed more endpoints and worsened hold, so it was not adopted (runs/clock_gates.rst)
+- hold after routing: the repair stage meets hold on global-route parasitics, but the routed design missed by up to 50.5 ps at FF in signoff-1, where the final database was taken from the route without the ECO; the ECO stage gives no global route to nets that its own repairs create
+- the clock tree as built by the tree stage misses the port window and the TT slew (cts-6: -56 to +54 ps at SS, 68 ps); the repair stage's clock balance meets both in a trial on the global-route database, but `make check-clock` has not run on a routed database
+- static IR drop: the estimate misses 2.4% on VSS (4.77%) on the place-6 grid; the M9 straps are now five 2 um straps per supply in each channel in place of one 14 um strap, and no IR figure exists for that grid yet
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, and the interface requires at least two cycles
-- CI takes over an hour, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it
+- CI takes about 100 minutes, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it
 
 ## Using it
 

@@ -250,8 +250,8 @@ area without the RAMs' share, as report_design_area gives it.
      - 0 on the grid
      - n/a
    * - place-8
-     - 78cda0c with each unbuffered output on a net of its own behind its
-       buffer (the place-7 fix, committed next)
+     - c96ed24 (each unbuffered output on a net of its own behind its
+       buffer)
      - detailed placement; every port buffered (``cpf place: ports without a
        buffer: 0``), SLVT 8.6% of 135,494 cells
      - +3.5
@@ -307,6 +307,19 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not run
      - not recorded
+   * - route-7
+     - c96ed24 with ``CPF_DROUTE_END_ITER=0``, jemalloc and swap, detailed
+       route of repair-3
+     - not finished: the session ended with the router at 70% of its first
+       iteration after 1 h 19 min on 14 threads (35,352 violations counted at
+       60%, peak 45 GB so far); no route.odb was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -30,8 +30,9 @@ the repair stage left without guides, the port buffers, the M9 width of the
 bump pads and straps, and the reset input delays. Setup at the clock-gate
 enables and hold after the route stay open. The rebuild of this commit's flow
 has reached the repair stage (run repair-3: hold met, 0 nets without guides);
-its detailed route and a second full sign-off have not finished, so there is
-no sign-off verdict and no `runs/signoff.csv` yet.
+its detailed route (run route-7) was at 70% of the router's first iteration
+when the session ended, and a second full sign-off has not run, so there is no
+sign-off verdict and no `runs/signoff.csv` yet.
 
 **RTL freeze.** The RTL is frozen at commit ae35e06 (the RTL files have not
 changed since). The frozen outline is 275.40 x 183.60 um (3:2, 50,563 um²),
@@ -78,7 +79,7 @@ Closed:
 - every signal port has a buffer after placement (place-8), and the early sign-off and `make check-floorplan` (with its failing cases) pass on the place-8 database
 
 Open:
-- a full `make signoff` to its verdict: run signoff-1 stopped with the machine before routing, IR, clocks and the constraint checks reported; a rebuild with the fixes from it has reached the repair stage (repair-3), and its route and sign-off have not finished
+- a full `make signoff` to its verdict: run signoff-1 stopped with the machine before routing, IR, clocks and the constraint checks reported; a rebuild with the fixes from it has reached the repair stage (repair-3), its route (route-7) did not finish within the session, and its sign-off has not run; from a clean build the whole target takes about six and a half hours here
 - detailed routing: the router's first iteration takes two hours on 14 threads and leaves about 74,000 violations (runs route-5, route-6), and each of its first three iterations reroutes everything, so a complete route takes about five hours at this size and has not fitted in a session with sign-off after it
 - setup: -186.7 ps at sign-off (signoff-1), all at clock-gate enables; the worst paths lose about 190 ps to the gated branch's depth and carry about 400 ps of repeaters from the sender side of a link to its stage-2 buffer within one cycle; cloning the gates (trial gate-clone-1) gained 44.5 ps at the worst path but failed more endpoints and worsened hold, so it was not adopted (runs/clock_gates.rst)
 - hold after routing: the repair stage meets hold on global-route parasitics, but the routed design missed by up to 50.5 ps at FF in signoff-1, where the final database was taken from the route without the ECO; the ECO stage gives no global route to nets that its own repairs create
@@ -107,7 +108,14 @@ is needed only for `make model`.
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map), each with its failing case, then the hand-off views; logs in `build/signoff/` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC, bump map, pin order, IR map |
 
-`build/` is a scratch folder and is never committed.
+`build/` is a scratch folder and is never committed. The stages are judged
+stale by date: after a fresh checkout on a kept `build/`, every committed input
+is newer than the databases. Where `git diff` shows that no input of the flow
+changed in content since a stage ran, the stage's outputs can be touched in
+stage order (`build/flow/orfs/results/asap7/cpf/base/1_2_yosys.v`,
+`build/cpf/synth.v`, then `build/flow/` floorplan, pdn, scan, place, cts, grt,
+repair and route `.odb`) instead of rebuilt; where one did, the stages from it
+on are rebuilt.
 
 ## Layout of the repository
 

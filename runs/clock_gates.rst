@@ -6,8 +6,7 @@ Why
 
 Every sign-off and flow run so far missed setup at clock-gate enables: -186.7
 ps at SS in run signoff-1, -206.6 ps (2,018 failing endpoints) after the tree
-in run cts-7. The worst path of cts-7 (``build/flow/reports/cts_setup.rpt``)
-runs from a credit counter of request link 4 to the clock gate of an entry of
+in run cts-7. The worst path in the setup report of cts-7 runs from a credit counter of request link 4 to the clock gate of an entry of
 the same link's stage-2 input buffer:
 
 - the launching register is behind a gate and its clock arrives at 474.9 ps,
@@ -21,8 +20,8 @@ the same link's stage-2 input buffer:
 What was tried
 --------------
 
-A scratch run from the place-8 database (commit 78cda0c plus a trial script
-that is not part of the flow): each clock gate that drives more than 12
+A scratch run from the place-8 database (commit c96ed24 plus the trial script
+``runs/gate_clone_trial.tcl``, which is not part of the flow): each clock gate that drives more than 12
 registers is cloned, one clone for each group of up to 12 nearby registers
 (683 gates, 2,259 clones; groups of more than 6 on ICGx3), the clones placed
 at their group's centre, and the tree built only from ``clk`` and ``pclk``

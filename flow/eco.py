@@ -116,8 +116,11 @@ if stage == "repair":
     tcl("set_global_routing_layer_adjustment M2 0.5")
     tcl("set_global_routing_layer_adjustment M3 0.3")
     tcl("set_global_routing_layer_adjustment M4-M7 0.15")
+    # Pin access spread over every routing thread: 18 minutes on 8 threads (repair-3).
+    tcl("set_thread_count $route_threads")
     tcl("pin_access")
     tcl("global_route -congestion_iterations 50 -congestion_report_file [file join $report_dir repair_congestion.rpt]")
+    tcl("set_thread_count 8")
     unrouted = [n.getName() for n in block.getNets()
                 if not n.isSpecial() and n.getITermCount() + n.getBTermCount() > 1 and not n.getGuides()]
     log(f"cpf eco: {len(unrouted)} nets without a global route")

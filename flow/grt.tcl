@@ -13,8 +13,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
+# Pin access runs on the routing threads: it took 18 minutes on 8 (grt-2).
+set_thread_count $route_threads
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [file join $report_dir grt_congestion.rpt] -verbose
+
+set_thread_count 8
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing

@@ -127,8 +127,19 @@ def loads_through_buffers(net):
     return found
 
 
+# Nets of the scan enable's buffer tree are met once for each flop they reach, so each net's source is kept.
+source_memo = {}
+
+
 def source_through_buffers(net):
     """The driver of a net, looking back through buffers and inverters: a port name or an instance pin."""
+    key = net.getId()
+    if key not in source_memo:
+        source_memo[key] = trace_source(net)
+    return source_memo[key]
+
+
+def trace_source(net):
     for _ in range(32):
         for bterm in net.getBTerms():
             if bterm.getIoType() == "INPUT":

@@ -320,6 +320,84 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not reached
      - n/a
+   * - place-9
+     - 2c0996b, ``make signoff`` from a clean build (first stages of run
+       signoff-2)
+     - detailed placement after 35 minutes; every port buffered, SLVT 8.6%
+       of 135,494 cells, the same figures as place-8
+     - +3.5
+     - 0
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 25,005, 51%
+   * - cts-8
+     - as place-9
+     - clock tree (5 minutes), the same figures as cts-7
+     - -206.6
+     - -72,657.6
+     - 2,018
+     - -70.5 ps, 8,857 endpoints
+     - n/a
+     - not run
+     - 29,401, 60%
+   * - grt-3
+     - as place-9, pin access and global route on 14 threads
+     - global route: overflow 0, M2 at 61.6% and M7 at 4.9% of resources,
+       1,933,055 um; then electrical repair; 18 minutes in all (about 50 in
+       grt-2 on 8 threads)
+     - -219.8
+     - -109,053.4
+     - 2,208
+     - -84.2 ps, 9,461 endpoints
+     - n/a
+     - not run
+     - 29,403, 61%
+   * - repair-4
+     - as place-9, pin access and the full global route on 14 threads
+     - repair.odb after 22 minutes: setup -212.0 ps (2,071 endpoints) before,
+       -191.7 ps (1,538) after the clock balance, -191.7 ps (1,537) after
+       the hold repair (4,647 hold buffers); hold -69.2 ps (8,869) before,
+       +5.0 ps (0) after; 0 signal nets without a global route
+     - -191.7
+     - -41,513.6
+     - 1,537
+     - +5.0 ps, 0 endpoints
+     - n/a
+     - not run
+     - not recorded
+   * - route-8
+     - 2c0996b with ``CPF_DROUTE_END_ITER=0``, jemalloc and swap, detailed
+       route of repair-4 (part of run signoff-2)
+     - route.odb after the router's first iteration only: 1 h 03 min on 14
+       threads (peak 47.8 GB), 78,122 violations left, most on M2 (21,888
+       end-of-line keep-out, 8,305 to recheck, 4,292 shorts) and M3 to M4;
+       1,624,398 um of wire, 2,304,431 vias, signals on M2 to M7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 78,122 after iteration 0
+     - 29,779, 61%
+   * - grt-layers-1
+     - scratch run on the cts-8 database (``runs/grt_layers_trial.tcl``), not
+       part of the flow
+     - pin access and global route with M2 held back by 0.65 and M3 by 0.5
+       (the flow: 0.5 and 0.3), M4 to M7 by 0.15 as before: overflow 0,
+       1,948,415 um (+0.8%); demand on M2 333,213 against 477,558 in grt-3
+       (-30%) and on M3 691,246 against 840,175, moved to M4 (+80,000), M5
+       (+116,000), M6 (+64,000) and M7 (12.8% against 4.9%). Timing before
+       the electrical repair -232.0 ps against -184.3 ps in grt-3, TNS
+       -94,312.6 against -101,057.6 ps. Not yet taken to detailed routing
+     - -232.0
+     - -94,312.6
+     - 2,255
+     - -104.8 ps, 9,491 endpoints
+     - n/a
+     - not run
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -16,23 +16,20 @@ outline), without its supply wiring: the eight tag RAMs in the north band, the
 20 bump pads on their 50 um grid and the M7 bands reserved for the chip's
 buses.
 
-**Status: not signed off.** The RTL, the testbench, the models and the whole
-flow to GDS exist as committed scripts. The first full sign-off, run
-signoff-1 (`make signoff FINAL_FROM=route` at commit 627b735 on the router's
-first iteration, run route-6), was cut short by a machine shutdown before its
-verdict: lock, size, design, structure, grid, bench, equivalence, crossings,
-coverage, gate simulation (throughput and BIST on the final netlist included),
-mutants, macros, placement, rtl, power and corners passed; LVS, DRC,
-parasitics, electrical and slack failed, and routing, IR, clocks and the
-constraint checks had not reported (runs/signoff-1.rst). The causes found
-there are mended in the flow: the GDS unit of the bump cells, the nets that
-the repair stage left without guides, the port buffers, the M9 width of the
-bump pads and straps, and the reset input delays. Setup at the clock-gate
-enables and hold after the route stay open. The rebuild of this commit's flow
-has reached the repair stage (run repair-3: hold met, 0 nets without guides);
-its detailed route (run route-7) was at 70% of the router's first iteration
-when the session ended, and a second full sign-off has not run, so there is no
-sign-off verdict and no `runs/signoff.csv` yet.
+**Status: not signed off.** `make signoff` has run end to end from an empty
+build folder (run signoff-2, `CPF_DROUTE_END_ITER=0 make signoff
+FINAL_FROM=route` at commit 2c0996b), with the verdict SIGNOFF FAIL. It took
+the final database from the router's first iteration, without the ECO.
+Lock, size, design, structure, grid, equivalence, bench, coverage, gate
+simulation (throughput and BIST on the final netlist included), crossings,
+rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc
+and goals passed. Routing, DRC, LVS, slack, electrical, clocks and IR are
+open, each in `signoff/pending` with its figure. The parasitics and record
+checks failed only on two pending rows under which nothing failed any more
+(the nets without parasitics of signoff-1, and the missing
+`runs/signoff.csv`, which this run wrote); both rows have been removed. The
+project's own checks all passed beside it, and the hand-off views were built
+after it (runs/signoff-2.rst).
 
 **RTL freeze.** The RTL is frozen at commit ae35e06 (the RTL files have not
 changed since). The frozen outline is 275.40 x 183.60 um (3:2, 50,563 um²),
@@ -45,24 +42,24 @@ needs a reason from a report, a review or a failing test.
 | target | specification | result | from |
 |---|---|---|---|
 | throughput, sustained uniform random load | at least 850 permille per port | 874 permille (RTL); 868 to 874 on the synthesized netlist from four starts | `+test=throughput`; gate simulation `signoff run --only gatesim` on the synthesized netlist of the frozen RTL |
-| throughput on the final netlist | at least 850 permille | passes (at least 850, the run's own bar) on the synthesized and the routed netlist (gate simulation, 24 of 24 runs) | run signoff-1, `signoff run` check gatesim |
+| throughput on the final netlist | at least 850 permille | passes (at least 850, the run's own bar) on the synthesized and the routed netlist (gate simulation, 24 of 24 runs) | run signoff-2, check gatesim |
 | request latency, no contention | at most 5 cycles | 5 | `+test=latency`, RTL |
 | response latency, no contention | at most 6 cycles | 6 | `+test=latency`, RTL |
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
-| BIST on the final netlist | passes | passes on the RTL, the synthesized and the routed netlist | run signoff-1, check gatesim |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -186.7 ps, 1,854 of 56,881 endpoints (func), all at clock-gate enables; flow: +3.5 ps at placement (ideal clocks), -206.6 ps after the tree, -191.7 ps (1,528) after the repair stage | run signoff-1 (route-6 database); runs place-8, cts-7, repair-3; runs/clock_gates.rst |
-| hold at SS and FF | at least 0 | sign-off: SS -39.5 ps (789 endpoints), TT -36.7 ps (1,777), FF -50.5 ps (3,914) on the route without the ECO; flow: +5.0 ps after the repair stage (global-route parasitics) | run signoff-1; run repair-3 |
-| global route overflow | none | 0, with M2 at 61.4% and M7 at 4.5% of its resources | run grt-2 |
-| detailed route | no violation | 73,591 after the router's first iteration (most on M2: end-of-line keep-out, shorts, spacing); later iterations not run | run route-6 |
-| port registers within 42 ps of the mean clock arrival | every corner | SS -56.1 to +53.5 ps (272 outside), TT -40.4 to +39.5, FF -31.8 to +30.8 on the tree of cts-6; SS -14.0 to +32.6, TT -10.9 to +24.8, FF -8.8 to +19.7 after the ECO's clock balance, in a trial on the global-route database | `make check-clock` on cts-6 and on the trial's database; runs/eco.rst |
-| clock slew at TT | at most 60 ps | 68.1 ps on cts-6; 46.7 ps after the clock balance (trial) | `make check-clock`; runs/eco.rst |
+| BIST on the final netlist | passes | passes on the RTL, the synthesized and the routed netlist | run signoff-2, check gatesim |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints (func), the reported worst ones at clock-gate enables; flow: +3.5 ps at placement (ideal clocks), -206.6 ps after the tree, -191.7 ps (1,537) after the repair stage | run signoff-2 (route-8 database, no ECO); runs place-9, cts-8, repair-4; runs/clock_gates.rst |
+| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO; flow: +5.0 ps after the repair stage (placement parasitics) | run signoff-2; run repair-4 |
+| global route overflow | none | 0, with M2 at 61.6% and M7 at 4.9% of its resources | run grt-3 |
+| detailed route | no violation | 78,122 after the router's first iteration (most on M2: end-of-line keep-out, shorts, spacing); later iterations not run | run route-8 |
+| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off; the project's clock report gives SS -13.9 to +32.7 ps, TT -10.5 to +24.9, FF -8.7 to +19.8 (placement parasitics) | run signoff-2, check clocks and `make check-clock` |
+| clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (extracted parasitics); the project's clock report: 46.7 ps (placement parasitics) | run signoff-2, check clocks and `make check-clock` |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
 | cluster, coprocessor and APB port delays | 458, 333 and 5,000 ps | in the SDC, from the mean clock arrival | `constraints/cpf_func.sdc` |
-| SLVT share | at most 32% of cells | 16.9% at synthesis, 8.8% at placement | synthesis of the frozen RTL, run place-6 |
+| SLVT share | at most 32% of cells | 16.9% at synthesis, 8.6% at placement, 7.1% of the final cells | synthesis of the frozen RTL, run place-9, `make check-slvt` in run signoff-2 |
 | starting utilization | 46% | 46% of the synthesized cells and RAMs sets the core; 51% after placement, 60% after the tree and SI hold cells | floorplan, runs place-6 and cts-6 |
 | cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 133,651 cells, 119,980 without buffers and ties | synthesis of the frozen RTL; `signoff --only logic` size check passes |
-| static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | estimate only: VDD 2.67%, VSS 4.77% (flat 20% activity, placed design, fed at the 20 bump pads); sign-off IR not run yet | `make ir-estimate` on the place-6 database |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak: VDD 2.84%, VSS 3.40%, both worst in the north-east near (250, 155) um, fed at the 20 bump pads alone | run signoff-2, check ir |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 20 of 20; 100% and 100% | `make mutants`, `make coverage` |
 
 ## What is closed and what is open
@@ -71,22 +68,20 @@ Closed:
 - the specification, interface, integration notes and the design review table (`doc/`)
 - the cycle model, which fixed ingress 8, queue 2 and link 6 entries, and two Murphi models of the link protocol and the tag-table pipeline (`make model`)
 - the full RTL (`rtl/`), frozen, and a self-checking testbench of twelve runs (`tb/`): all pass, 100% of lines and branches, 29 of 30 and 20 of 20 mutants caught
-- on the clock tree database (`signoff run signoff/cpf.toml -D stage=cts --only logic,gatesim`, then `--only crossings` after the configuration fix): size, structure, crossings, RTL-to-netlist and netlist equivalence pass, and gate simulation passes all twelve runs from four starts on both the synthesized netlist and the scan-stitched netlist after the tree (throughput and BIST included)
-- synthesis, the floorplan with the frozen outline, 20 bump sites and the M7 bands, the power grid, scan swap and stitching, timing-driven placement with setup met (run place-6), and the early sign-off on the placed database
-- scan shift through all 16 chains and the four-state reset simulation, on the placed netlist (`make scan-shift reset-x` with `NETLIST` set to it)
-- in the full sign-off of the routed route-6 database (run signoff-1): lock, size, design, structure, grid, bench (16 of 16), equivalence, crossings, coverage, gate simulation of the synthesized and routed netlists (24 of 24), mutants, macros, placement, rtl, power and corners passed; the project's own checks ran beside it and failed on their bad cases as they must
-- the layout deck on the power grid with the bump pads and taps alone (run grid-1): 0 markers in 107 of 532 windows after the M9 straps and pads were kept within the 2 um M9 width
-- every signal port has a buffer after placement (place-8), and the early sign-off and `make check-floorplan` (with its failing cases) pass on the place-8 database
+- the flow from synthesis to GDS as committed scripts, and `make signoff` from an empty build folder to its verdict (run signoff-2), with the hand-off views after it
+- in run signoff-2: lock, size, design, structure, grid, equivalence, bench (16 of 16), coverage, gate simulation of the synthesized and routed netlists (24 of 24, throughput and BIST included), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals
+- the project's own checks in run signoff-2, each with its failing case: scan shift through all 16 chains of the final netlist, the four-state reset simulation, SLVT share, the clock report, the M7 bands and layers, and the bump map
+- the port registers' clock window at every corner, and the M9 width of the bump pads and straps (no M9.W.5 marker in signoff-2)
 
-Open:
-- a full `make signoff` to its verdict: run signoff-1 stopped with the machine before routing, IR, clocks and the constraint checks reported; a rebuild with the fixes from it has reached the repair stage (repair-3), its route (route-7) did not finish within the session, and its sign-off has not run; from a clean build the whole target takes about six and a half hours here
-- detailed routing: the router's first iteration takes two hours on 14 threads and leaves about 74,000 violations (runs route-5, route-6), and each of its first three iterations reroutes everything, so a complete route takes about five hours at this size and has not fitted in a session with sign-off after it
-- setup: -186.7 ps at sign-off (signoff-1), all at clock-gate enables; the worst paths lose about 190 ps to the gated branch's depth and carry about 400 ps of repeaters from the sender side of a link to its stage-2 buffer within one cycle; cloning the gates (trial gate-clone-1) gained 44.5 ps at the worst path but failed more endpoints and worsened hold, so it was not adopted (runs/clock_gates.rst)
-- hold after routing: the repair stage meets hold on global-route parasitics, but the routed design missed by up to 50.5 ps at FF in signoff-1, where the final database was taken from the route without the ECO; the ECO stage gives no global route to nets that its own repairs create
-- the clock tree as built by the tree stage misses the port window and the TT slew (cts-6: -56 to +54 ps at SS, 68 ps); the repair stage's clock balance meets both in a trial on the global-route database, but `make check-clock` has not run on a routed database
-- static IR drop: the estimate misses 2.4% on VSS (4.77%) on the place-6 grid; the M9 straps are now five 2 um straps per supply in each channel in place of one 14 um strap, and no IR figure exists for that grid yet
+Open (each in `signoff/pending`):
+- setup: -195.9 ps at sign-off (signoff-2), at clock-gate enables; the worst paths lose about 150 to 190 ps to the gated branch of their launching register and carry long repeater chains within one cycle; cloning the gates (trial gate-clone-1) gained 44.5 ps at the worst path but failed more endpoints and worsened hold, so it was not adopted (runs/clock_gates.rst)
+- hold after routing: -48.6 ps at FF (577 endpoints) on the route without the ECO; the repair stage meets hold on placement parasitics, and the ECO stage, which repairs on extracted parasitics, still gives no global route to the nets that its own repairs create, so it was left out of signoff-2
+- detailed routing: the router's first iteration takes about an hour on 14 threads and leaves about 78,000 violations (route-8), most on M2; routing (55,858 markers), DRC (the deck's markers from the same open violations) and LVS (3,244 shorts) wait for a complete route. A global route that holds M2 and M3 further back (trial grt-layers-1) moved 30% of the M2 demand to M4 to M7 without overflow, and has not been taken to detailed routing yet
+- electrical: 13 pins over the 0.32 ns slew limit at SS (worst 0.341 ns)
+- clock slew at TT: 86.1 ps at 16 sink pins on extracted parasitics, against 46.7 ps in the project's report on placement parasitics
+- static IR drop: VDD 2.84% and VSS 3.40% against 2.4% at peak power, worst in the north-east corner
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, and the interface requires at least two cycles
-- CI takes about 100 minutes, not the 20 minutes aimed at, because synthesis and timing-driven placement of 134,000 cells take most of it
+- CI took 153 minutes on its last landing against the 20 minutes aimed at; the floorplan check's failing cases took about 35 of them and now take 18 s, and synthesis and timing-driven placement of 134,000 cells take most of the rest
 
 ## Using it
 

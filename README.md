@@ -100,7 +100,7 @@ is needed only for `make model`.
 | `make synth floorplan place cts grt repair route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages, each saving a database under `build/flow/`, and the KLayout stream. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations (default 64), and `FINAL_FROM=route` takes the final database from the route without the ECO; both serve a first pass that has to reach sign-off within a session |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
-| `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map), each with its failing case, then the hand-off views; logs in `build/signoff/` |
+| `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map), each with its failing case, then the hand-off views; logs in `build/signoff/`. From an empty build folder it took 5 h 07 min to the verdict and 5 h 28 min with the views (run signoff-2, first router iteration only) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC, bump map, pin order, IR map |
 
 `build/` is a scratch folder and is never committed. The stages are judged
@@ -124,5 +124,5 @@ on are rebuilt.
 | `scripts/` | bump map, scan swap and stitch, the project's own checks and view writers |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, the layout picture, the trials' scratch scripts, and `signoff.csv`, the main figures that `signoff run --record` wrote in run signoff-2 |
 | `tests/cases/` | bad inputs that the project's own checks must reject |

@@ -9,8 +9,9 @@ Steps, in one session:
      at SS, run grt-1);
   2. the gated branches and the ungated registers balanced and the clock slew mended (scripts/clock_balance.py);
   3. hold repair, then a bounded setup repair (flow/eco_repair.tcl);
-  4. legalisation, and fill for the ECO; every net whose pins changed, moved or were resized loses its wires;
-  5. for the repair stage, repair.odb, which the global-route stage routes whole; for the ECO, an incremental
+  4. legalisation, with the unchanged cells held in place in the ECO, and fill for the ECO;
+  5. every net whose pins changed, moved or were resized loses its wires;
+  6. for the repair stage, repair.odb, which the global-route stage routes whole; for the ECO, an incremental
      global route of the changed nets, which fails if any signal net is left without guides, then eco_placed.odb,
      which flow/eco.tcl routes in a session of its own, extracts again and reports as eco.odb.
 """
@@ -91,7 +92,33 @@ tcl("report_cpf_timing {after the clock balance}")
 
 tcl(f"source {os.path.join(HERE, 'eco_repair.tcl')}")
 
-# 4. the nets to route again
+# 4. legalisation and fill
+# In the ECO every cell that the balance and the repairs left as it was (same master, same place) is held LOCKED
+# while the new and resized cells are legalised around it, so that its nets keep their wires; the stage ahead of
+# the route lets the legaliser move any cell.
+held_cells = []
+if stage == "eco":
+    for inst in block.getInsts():
+        name = inst.getName()
+        if inst.getPlacementStatus() == "PLACED" and cells_before.get(name) == (inst.getMaster().getName(),
+                                                                                  tuple(inst.getLocation())):
+            inst.setPlacementStatus("LOCKED")
+            held_cells.append(inst)
+    log(f"cpf eco: {len(held_cells)} unchanged cells held in place for the legalisation")
+tcl("detailed_placement")
+for inst in held_cells:
+    inst.setPlacementStatus("PLACED")
+# The routed database gets its fillers back here. Ahead of the global route they wait for the route stage, since
+# the global-route stage still resizes and legalises.
+if stage == "eco":
+    # Each flavour needs fillers of its own implant beside it, so both sets are given.
+    fill_cells = " ".join(f"{size}_ASAP7_75t_{flavour}" for flavour in ("L", "SL")
+                          for size in ("DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1", "FILLER", "FILLERxp5"))
+    tcl(f"filler_placement {{{fill_cells}}}")
+    tcl("global_connect")
+tcl("check_placement -verbose")
+
+# 5. the nets to route again
 changed = set()
 nets_after = connections()
 for name, pins in nets_after.items():
@@ -107,7 +134,7 @@ for name, state in cells().items():
         net = iterm.getNet()
         if net is not None and not net.isSpecial():
             changed.add(net.getName())
-# 5. global route of those nets
+# 6. global route of those nets
 # The stage ahead of the detailed route runs on the tree's database, and the global-route stage that follows
 # routes the whole design once, so that no net that the repairs made is left without guides (run route-6).
 if stage == "repair":

@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch. The
 # log names the pin; that net loses its wires too, and the router runs again, up to three times.
-set_thread_count $route_threads
+set_thread_count $droute_threads
 set log_file [file join $flow_dir logs eco.log]
 for {set attempt 1} {1} {incr attempt} {
     set log_start [file size $log_file]

@@ -1,4 +1,4 @@
-# cpf ECO, second part (sourced by flow/eco.py): hold and setup repair, legalisation and fill
+# cpf ECO, second part (sourced by flow/eco.py): hold and setup repair
 
 # Hold first, since a hold miss breaks the function at every frequency. Setup then gets a bounded pass. The
 # resizer prints its progress only with -verbose; without it, runs cts-4 and cts-5 looked stalled.
@@ -16,24 +16,11 @@ report_cpf_timing "after hold repair"
 if {$::cpf_stage eq "repair"} {
     puts "cpf eco: setup pass left out in stage repair (no bound held in run repair-1)"
 } else {
-    if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 85 -verbose} message]} {
+    # -max_iterations bounds the moves as in the global-route stage (flow/grt.tcl), where 800 held (run grt-6).
+    if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 400 -max_utilization 85 \
+                    -verbose} message]} {
         puts "cpf eco: setup repair stopped: $message"
     }
     report_cpf_timing "after setup repair"
 }
-detailed_placement
-
-# The routed database gets its fillers back here. Ahead of the global route they wait for the route stage,
-# since the global-route stage still resizes and legalises.
-if {$::cpf_stage eq "eco"} {
-    # Each flavour needs fillers of its own implant beside it, so both sets are given.
-    set fill_cells {}
-    foreach flavour {L SL} {
-        foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${size}_ASAP7_75t_$flavour
-        }
-    }
-    filler_placement $fill_cells
-    global_connect
-}
-check_placement -verbose
+# Legalisation and fill follow in flow/eco.py.

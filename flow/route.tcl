@@ -21,9 +21,9 @@ check_placement -verbose
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# The router runs on every core, since it is most of the flow's time; its result depends on the thread count,
-# which is fixed here.
-set_thread_count $route_threads
+# The router runs on the thread count of flow/settings.tcl (droute_threads), which its memory bounds; its result
+# depends on that count, which is fixed there.
+set_thread_count $droute_threads
 # Each of the router's first three iterations rips up and reroutes everything; on this design the first took
 # two hours on 14 threads and left 75,594 violations (run route-5). CPF_DROUTE_END_ITER, the last iteration to
 # run counted from 0, bounds them for a first pass that is meant to reach sign-off within a session, and leaves

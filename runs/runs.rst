@@ -683,6 +683,49 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - not run
      - 26,997, 56%
+   * - grt-7
+     - 1a47512 with M2 held back by 0.65 and M3 by 0.5 in the global route of
+       ``flow/grt.tcl`` (0.5 and 0.3 committed; the adjustments of trial
+       grt-layers-1), uncommitted trial on repair-7's database, on 8 threads
+       beside route-11
+     - overflow 0, 2,090,317 um (grt-6: 2,011,027); final demand M2 69.5%,
+       M3 69.0%, M4 60.3%, M5 39.9%, M6 38.6%, M7 17.3% of the reduced
+       resources. Before the electrical repair -417.6 ps, TNS -183,719 ps
+       (grt-6: -126.8 ps); 719 buffers on 335 nets (grt-6: 161 on 89);
+       -28.9 ps, TNS -591.8 ps after the setup repair; the hold repair found
+       5,115 endpoints at -199.8 ps (grt-6: 3,211 at -50.8 ps; the worst at
+       the scan input of an R1 slot flop) and stopped at -168.7 ps with
+       RSZ-0064 after 1 h 30 min; after the incremental route -139.2 ps, TNS
+       -9,972 ps, 430 endpoints, hold -168.7 ps (351). 2 h 26 min, 7.7 GB.
+       Not adopted, since setup and hold both end far worse than grt-6 on the
+       same database. The paths behind the worse figures were not read
+     - -139.2
+     - -9,972.4
+     - 430
+     - -168.7 ps, 351 endpoints
+     - n/a
+     - not run
+     - 27,362, 56%
+   * - route-11
+     - the route stage of fdf8464 (detailed router on 8 threads, pin access
+       on 14, jemalloc) on grt-6's database (current RTL), no iteration
+       bound
+     - pin access 6 min 51 s. Iteration 0: 1 h 25 min, 79,368 violations,
+       router's peak 44,288 MB. Iteration 1: 45,495 violations at 60%
+       (1 h 18 min into the iteration), 29,368 at 80% (1 h 40 min), 90% at
+       1 h 50 min with 46.2 GB at the router's last report; resident size
+       up to about 47.5 GB with swap. Memory rose by about 1.5 GB for each
+       percent within a group of workers and fell back to 5 to 14 GB
+       between groups. The run ended about 3 h 30 min in, during iteration
+       1, when the machine was shut down, so it has no final count, DRC or
+       route database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,368 after iteration 0; 29,368 at 80% of iteration 1
+     - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -415,10 +415,17 @@ run that covers it, or says that it is still open.
      - Open. The hold cells of FP-4 are gone (55,000 fewer pins), but the
        router counted as many violations without them (run route-10: 36,423
        at 60% of the first iteration, against 36,771 in route-8), so they
-       were not the cause. The global-route adjustments of trial
-       grt-layers-1 have not been taken to a detailed route yet (run
-       route-9 was stopped before its first iteration).
-     - Open.
+       were not the cause. On the current RTL (run route-11, 8 threads)
+       the first iteration took 1 h 25 min and left 79,368 violations, and
+       the second had brought them to 29,368 at 80% when the machine
+       stopped, so the router converges but slowly. Its memory peaked at
+       44.3 GB in the first iteration and 46.2 GB in the second, above the
+       42 GB aimed at. The markers of signoff-2 lie evenly over the die,
+       with no hotspot in the congestion map. The adjustments of trial
+       grt-layers-1 (M2 0.65, M3 0.5) cost setup and hold at global route
+       (run grt-7: -139.2 ps and -168.7 ps against -36.5 ps and +0.7 ps),
+       so they were not adopted.
+     - Open (route-8, route-10, route-11).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs
        create, so it was left out of signoff-2.
@@ -429,8 +436,10 @@ run that covers it, or says that it is still open.
        stage no longer has the problem, since it now runs ahead of the
        global route.
      - Run eco-guides-1: 0 of 4,646 rerouted nets without guides after 1,500
-       inserted buffers (1,500 with the old step). No ECO has yet run
-       through to its detailed route.
+       inserted buffers (1,500 with the old step). The ECO now holds every
+       unchanged cell in place while it legalises, so that only new and
+       resized cells move. No ECO has yet run through to its detailed
+       route, since no route has completed.
    * - FP-7
      - Static IR drop VDD 2.84%, VSS 3.40% against 2.4%, worst in the north
        band between the tag RAMs.
@@ -469,7 +478,10 @@ run that covers it, or says that it is still open.
        within 6 h 30 min.
      - moderate
      - Open until a complete route has a time. The repair stage before the
-       global route saves one full global route (about 18 minutes).
+       global route saves one full global route (about 18 minutes). The
+       global-route stage takes 66 min (grt-6), and the router's first two
+       iterations alone took over 3 h 15 min in route-11, so the 6 h 30 min
+       is not reached with the router as it runs now.
      - Open.
    * - FP-12
      - The README's picture showed only the RAMs, pads and M7 bands.

@@ -28,8 +28,10 @@ outline, stages keyed on their inputs' content, chains by clock branch
 without a hold cell on every scan input, the power grid in the north band,
 the repair stage ahead of the global route, the ungated registers on the
 gates' clock tree, a setup and hold repair on global-route parasitics, and
-guides for the ECO's new nets). The current commit has not been through
-`make signoff`, and no detailed route has completed on it. Its RTL passes
+guides for the ECO's new nets, which now legalises with every unchanged cell
+held in place). The current commit has not been through `make signoff`, and
+no detailed route has completed on it (run route-11 was in the router's
+second iteration when the machine stopped). Its RTL passes
 bench, mutants and coverage, and its flow has run through global route (runs
 cts-11 to grt-6: -36.5 ps, 54 endpoints, hold met, on global-route
 parasitics).
@@ -63,7 +65,8 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path of the current flow -36.5 ps (TNS -268 ps, 54 endpoints) | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6 |
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | 78,122 after the router's first iteration (old RTL, with a hold cell on every SI pin); no complete route yet | run route-8 |
+| detailed route | no violation | current RTL: 79,368 after the router's first iteration and 29,368 at 80% of its second, when the machine stopped; no complete route yet | run route-11 |
+| detailed router's memory | under 42 GB at a fixed thread count | 44.3 GB in the first iteration and 46.2 GB in the second, on 8 threads | run route-11 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -90,13 +93,13 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command has a check for it):
 - setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere and is to be read from the violations by rule and place
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect, and those guards have not yet been seen to fail on a bad input
-- `make signoff` within 6 h 30 min: not shown until a complete route has a time
+- `make signoff` within 6 h 30 min: not reached. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, where the interface requires at least two cycles
 
 ## Using it

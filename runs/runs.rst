@@ -726,6 +726,25 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 79,368 after iteration 0; 29,368 at 80% of iteration 1
      - 26,997, 56% (grt-6)
+   * - chain-6
+     - c8208c6's flow (fdf8464's scripts), ``make`` stage by stage from an
+       empty build folder on a new machine, alone on it, the router on 8
+       threads
+     - synthesis 4 min 49 s, floorplan and grid 3 min 38 s, scan swap 3 s,
+       global placement 21 min 09 s, placement 6 min 26 s, tree 8 min
+       37 s, repair 7 min 05 s, global route 56 min 47 s (grt-6's figures
+       again: -36.5 ps, TNS -268.4 ps, 54 endpoints, hold +0.7 ps). Route:
+       pin access 3 min 24 s, iteration 0 1 h 15 min 39 s with 79,368
+       violations (as route-11) and a peak of 47,811 MB, iteration 1 at
+       20% with 46.0 GB when this row was written (about 3 h 30 min after
+       the start); still running
+     - -36.5 (grt)
+     - -268.4
+     - 54
+     - +0.7 ps, 0 endpoints
+     - n/a
+     - 79,368 after iteration 0
+     - 26,997, 56%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

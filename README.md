@@ -66,7 +66,7 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
 | detailed route | no violation | current RTL: 79,368 after the router's first iteration and 29,368 at 80% of its second, when the machine stopped; no complete route yet | run route-11 |
-| detailed router's memory | under 42 GB at a fixed thread count | 44.3 GB in the first iteration and 46.2 GB in the second, on 8 threads | run route-11 |
+| detailed router's memory | under 42 GB at a fixed thread count | 44.3 GB in the first iteration and 46.2 GB in the second (route-11), 47.8 GB in the first alone on a machine (chain-6), on 8 threads | runs route-11, chain-6 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -99,7 +99,7 @@ Open (each in `signoff/pending` where the sign-off command has a check for it):
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect, and those guards have not yet been seen to fail on a bad input
-- `make signoff` within 6 h 30 min: not reached. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster
+- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster
 - one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, where the interface requires at least two cycles
 
 ## Using it

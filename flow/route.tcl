@@ -1,23 +1,10 @@
-# cpf detailed route of the repaired database (repair.odb), with filler and decap cells placed first
+# cpf detailed route of the global-route database (grt.odb), then filler and decap cells
 
 source [file join [file dirname [info script]] settings.tcl]
 load_cpf_corners grt
 
 set report_dir [file join $flow_dir reports]
 file mkdir $report_dir
-
-# fill
-# Fillers go in before the router, which then keeps its wires clear of the decaps' M1.
-# Each flavour needs fillers of its own implant beside it, so both sets are given.
-set fill_cells {}
-foreach flavour {L SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${size}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -36,6 +23,23 @@ puts "cpf route: detailed route up to iteration $end_iter"
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
     -droute_end_iter $end_iter -drc_report_iter_step 10 -verbose 1
 set_thread_count 8
+
+# fill
+# Fillers and decaps go in after the router, as in the platform's own flow. Placed before it (up to commit
+# 9c7079c), their instances (197,154 in run route-1) put their M1 pins and obstructions into every design-rule
+# worker that the router keeps alive until its batch of workers is written back, which is where its memory
+# peaks (47.8 GB in run chain-6). Signals use M2 and up, so the fillers' M1 meets no signal wire; the decaps'
+# M1 obstructions lie at least 0.04 um inside their cell, and sign-off's layout check judges what they meet.
+# Each flavour needs fillers of its own implant beside it, so both sets are given.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 report_design_area
 write_db [file join $flow_dir route.odb]

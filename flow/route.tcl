@@ -20,8 +20,10 @@ if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
     set end_iter $::env(CPF_DROUTE_END_ITER)
 }
 puts "cpf route: detailed route up to iteration $end_iter"
+# Markers are written after every iteration, so that where and on which rule the first iterations leave them
+# can be read while the router goes on.
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-    -droute_end_iter $end_iter -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set_thread_count 8
 
 # fill

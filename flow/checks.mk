@@ -77,3 +77,41 @@ check-bumps-bad: $(CHECK_DB) $(CHECK_BUMPS) | $(CHECK_DIR)
 		> $(CHECK_DIR)/bumps_bad.log 2>&1
 	grep "FAIL .* the alternation gives" $(CHECK_DIR)/bumps_bad.log
 	@echo "check_bumps failed on the map with a swapped first site, as it must"
+
+# clock-tree stage guards
+# Each case places one small design of tests/cases/cts_guards_bad.v and runs the tree stage on it, which must
+# stop with its own message. The stage finds its settings, SDC and placed database from its own location, so
+# each case gets a scratch checkout under build/ whose flow/ links to the stage and settings scripts. The check
+# for a buffer on the RAM's clock after insert_buffer has no case, since we know of no input on which
+# insert_buffer returns without making that buffer.
+CTS_BAD_DIR := $(CHECK_ROOT)/build/cases/cts-guards
+CTS_BAD_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+CTS_BAD_CASES := ram_off_tree gated_only and_gate ram_gated ram_on_pclk
+# RAM clocked from a port without a clock: the leaf buffer check
+CTS_BAD_ERROR_ram_off_tree := u_ram is not on a tree buffer's leaf
+# no ungated register on clk: the register tree root check
+CTS_BAD_ERROR_gated_only := expected one register tree root on clk, found 0
+# clock gated by an AND cell: the walk finds no gate net
+CTS_BAD_ERROR_and_gate := the clock does not have the expected register tree
+CTS_BAD_WALK_and_gate := 0 gate nets, 0 gated and 4 ungated registers, 0 RAM buffers
+# RAM the only sink on the register tree: the walk finds no ungated register
+CTS_BAD_ERROR_ram_gated := the clock does not have the expected register tree
+CTS_BAD_WALK_ram_gated := 1 gate nets, 4 gated and 0 ungated registers, 1 RAM buffers
+# RAM on pclk: the walk from clk misses its RAM buffer
+CTS_BAD_ERROR_ram_on_pclk := the clock does not have the expected register tree
+CTS_BAD_WALK_ram_on_pclk := 1 gate nets, 4 gated and 4 ungated registers, 0 RAM buffers
+
+.PHONY: cts-guards-bad $(addprefix cts-guards-bad-,$(CTS_BAD_CASES))
+cts-guards-bad: $(addprefix cts-guards-bad-,$(CTS_BAD_CASES))
+	@echo "the tree stage stopped on all $(words $(CTS_BAD_CASES)) bad designs with the expected message, as it must"
+
+$(addprefix cts-guards-bad-,$(CTS_BAD_CASES)): cts-guards-bad-%:
+	rm -rf $(CTS_BAD_DIR)/$*
+	mkdir -p $(CTS_BAD_DIR)/$*/flow $(CTS_BAD_DIR)/$*/constraints $(CTS_BAD_DIR)/$*/build/flow
+	ln -s $(CHECK_ROOT)/flow/cts.tcl $(CHECK_ROOT)/flow/settings.tcl $(CTS_BAD_DIR)/$*/flow/
+	cp $(CHECK_ROOT)/tests/cases/cts_guards_bad.sdc $(CTS_BAD_DIR)/$*/constraints/cpf_func.sdc
+	CPF_CASE=cts_$* CPF_CASE_DB=$(CTS_BAD_DIR)/$*/build/flow/place.odb $(CTS_BAD_OPENROAD) \
+		$(CHECK_ROOT)/tests/cases/cts_guards_place.tcl > $(CTS_BAD_DIR)/$*/place.log 2>&1
+	cd $(CTS_BAD_DIR)/$*/build/flow && ! $(CTS_BAD_OPENROAD) ../../flow/cts.tcl > cts.log 2>&1
+	$(if $(CTS_BAD_WALK_$*),grep "cpf cts: clk has $(CTS_BAD_WALK_$*)" $(CTS_BAD_DIR)/$*/build/flow/cts.log)
+	grep -x "Error: .*cpf cts: $(CTS_BAD_ERROR_$*)" $(CTS_BAD_DIR)/$*/build/flow/cts.log

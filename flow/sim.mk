@@ -8,7 +8,8 @@ SYNTH_NETLIST ?= $(SIM_ROOT)/build/cpf/synth.v
 SCAN_REPORT ?= $(SIM_ROOT)/build/flow/scan_chains.csv
 RESET_CYCLES ?= 200
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-synth reset-x-final reset-x-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-synth reset-x-final reset-x-bad ingress-reset-proof \
+	ingress-reset-proof-bad
 
 # The final stage writes its netlist beside the database.
 $(SIM_ROOT)/build/flow/final.v: $(SIM_ROOT)/build/flow/final.odb ;
@@ -78,3 +79,25 @@ gate-checks-bad:
 	$(call gate_bad_case,free_only,s/assign slot_open = (~slot_valid | departing) \&/assign slot_open = ~slot_valid \&/,switch_element)
 	$(call gate_bad_case,late_sign,s/link_open <= (|slot_valid) | input_open;/link_open <= |slot_valid;/,input_buffer)
 	@echo "the clock-gate assertions failed on both broken copies, as they must"
+
+# Request ingress 2 against a copy without the reset of any_held (the surviving mutant), on the RTL under
+# bounded model checking. Legal core resets must leave no difference at the slice's outputs. The bad case
+# allows a one-cycle rst_n pulse, and the check must then find one.
+FORMAL_DIR := $(SIM_ROOT)/build/formal
+FORMAL_MUTANT := $(FORMAL_DIR)/cpf_request_ingress_mutant.sv
+
+$(FORMAL_MUTANT): $(SIM_ROOT)/rtl/cpf_request_ingress.sv
+	mkdir -p $(@D)
+	sed -e 's/^module cpf_request_ingress /module cpf_request_ingress_mutant /' \
+		-e "s/any_held <= 1'b0;/any_held <= |held_next;/" $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 2
+
+ingress-reset-proof: $(FORMAL_MUTANT)
+	cd $(SIM_ROOT)/tb && sby -f -d $(FORMAL_DIR)/legal ingress_reset.sby legal > $(FORMAL_DIR)/legal.log 2>&1 || \
+		{ grep -E "summary|DONE" $(FORMAL_DIR)/legal.log; exit 1; }
+	grep -E "summary: engine|DONE" $(FORMAL_DIR)/legal.log
+
+ingress-reset-proof-bad: $(FORMAL_MUTANT)
+	cd $(SIM_ROOT)/tb && ! sby -f -d $(FORMAL_DIR)/one_cycle ingress_reset.sby one_cycle > $(FORMAL_DIR)/one_cycle.log 2>&1
+	grep -E "failed assertion|DONE \(FAIL" $(FORMAL_DIR)/one_cycle.log
+	@echo "the ingress reset check failed with a one-cycle reset allowed, as it must"

@@ -955,12 +955,74 @@ the final netlist covers both exit criteria.
      - random mixes of traffic patterns, coprocessor behaviour, isolated
        errors and register accesses
 
-With the testbench of the RTL freeze, ``signoff run signoff/cpf.toml --only
-lock,design,bench,coverage,mutants`` passes all twelve runs, covers 100% of
-lines and branches, and catches 29 of 30 mutants over all modules and 20 of 20
-in control logic. The survivor drops the reset of the hold-back flag in one
-request ingress, which only a one-cycle ``rst_n`` pulse would show, and the
-interface requires at least two cycles.
+At commit 84e6997 the testbench passes all twelve runs in ``signoff run
+signoff/cpf.toml --only lock,design,bench``, covers 656 of 656 lines and 227
+of 228 branches (``--only coverage``), and catches 29 of 30 mutants over all
+modules and 20 of 20 in control logic (``--only mutants``).
+
+The survivor is listed as "core_reset_synchronizer.second_stage stuck at 1 in
+'if (reset) begin', in the logic of request_ingress[2].ingress.any_held"
+(``rtl/cpf_request_ingress.sv`` line 119). It takes the reset away from
+``any_held`` of request ingress 2 alone, so the flag loads ``|held_next`` in
+every cycle, while ``held`` is still cleared. We found no stimulus that the
+interface allows which shows it, and the reasoning below says that none
+exists, so no testbench run can catch it.
+
+At the first reset edge ``held`` clears, but the mutant's ``any_held`` keeps
+what ``held_next`` gave in the cycle before (1 when the BIST held an arrival).
+In the second reset cycle ``arrival_valid`` and ``held`` are 0, so
+``held_next`` is 0 and the second reset edge clears ``any_held`` in the mutant
+too. From then on the two designs have the same state, except what the
+stray ``any_held`` did in the second reset cycle. There it raises
+``held_check``, so the ingress checks a stale entry. The check can drop or
+ready an entry and count a release, but the reset clears those flags and
+counters at the same edge. In the tag table the reset wins over the allocate,
+and every group gate is open from the registered reset. What can remain is
+the tag RAM word that the allocate writes at the stale tag. A RAM word reaches
+an output only for an outstanding tag (a transfer or a timeout), and after a
+reset a tag becomes outstanding only through an allocate, which writes its
+word in the same cycle. The BIST writes every word before it reads one. The
+ingress registers without a reset that the check loads (the arrival and check
+registers and the error record) are read only behind valid flags, which
+reload them first. A one-cycle ``rst_n`` pulse breaks the argument, because
+the stray ``any_held`` then lives into the first cycle out of reset. Sign-off's
+equivalence proof allows any ``rst_n``, so it cannot set the mutant aside.
+
+A bounded model check backs this on the RTL. The harness
+(``tb/ingress_reset_miter.sv``, ``tb/ingress_reset.sby``) runs two copies of
+cluster 2's slice from all zeros: the core reset synchronizer, the BIST,
+request ingress 2 and tag table 2 with the RAM model. The second copy's
+ingress is the mutated one, which make writes from the RTL with ``sed``. All
+other inputs are free and registered, and ``rst_n`` stays low for at least two
+cycles once it falls. Every output that leaves the slice must agree in every
+cycle, and the ingress's error type and tag whenever its ``error_valid`` is
+1. The check uses ABC's ``bmc3`` under SymbiYosys, one step for each clock
+phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - run
+     - reset allowed
+     - result
+   * - ``make ingress-reset-proof-bad``
+     - one cycle or more
+     - fails as it must, at step 11 (the sixth cycle), in 45 s
+   * - ``make ingress-reset-proof`` (ABC ``bmc3``)
+     - two cycles or more
+     - no difference in steps 0 to 16 (eight cycles from power-up, a
+       two-cycle reset and the cycles after it fit), then stopped in step
+       17 after 25 min
+   * - the same harness with ABC ``pdr`` (unbounded)
+     - two cycles or more
+     - undecided after 27 min, stopped
+
+The bounded check does not reach the later cycles in which a RAM word
+written in the reset could be read. For those cycles we rely on the
+argument above. The target is now bounded at the 16 steps that this run
+passed, which take about 25 min. The ``pdr`` run used an earlier version of the harness,
+which also held ``rst_n`` low for two cycles at power-up.
 
 Known risks
 -----------

@@ -75,14 +75,14 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | starting utilization | 46% | the frozen outline, sized from 46% of the frozen RTL's cells and RAMs; the current netlist fills 45.9% of it, 51% after placement, 55% after the tree and the repair stage | floorplan stage; runs place-11, cts-10, grt-4 |
 | cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 134,633 placed cells of the current RTL | run place-11 |
 | static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak with the new grid: VDD 1.44%, VSS 1.79%, worst at tag RAM 7's pins, measured on signoff-2's placement and routing with the grid rebuilt (signoff-2's own grid: 2.84% and 3.40%) | run ir-grid-1 (`signoff run --only ir`) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 20 of 20; 100% of lines, 99.6% of branches | `make mutants`, `make coverage` at commit 22d5bb2 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 20 of 20; 100% of lines, 99.6% of branches (656 of 656, 227 of 228) | `make mutants`, `make coverage` at commit 84e6997 |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, integration notes and the design review table (`doc/`), with DR-17 to DR-27 on the clock-gating change and FP-1 to FP-12 on the first full pass
 - the cycle model and the two Murphi models (`make model`)
-- the RTL with every clock-gate enable taken from registers beside the gate (`rtl/`), and its testbench of twelve runs (`tb/`): all pass (874 permille), 100% of lines and 99.6% of branches, 29 of 30 and 20 of 20 mutants caught; assertions in the RTL that no valid flag is set behind a closed gate, with their failing cases (`make gate-checks-bad`)
+- the RTL with every clock-gate enable taken from registers beside the gate (`rtl/`), and its testbench of twelve runs (`tb/`): all pass (874 permille), 100% of lines and 99.6% of branches, 29 of 30 and 20 of 20 mutants caught (commit 84e6997); assertions in the RTL that no valid flag is set behind a closed gate, with their failing cases (`make gate-checks-bad`)
 - the flow from synthesis to GDS as committed scripts, keyed on content, with the repair stage ahead of the global route and a setup and hold repair on global-route parasitics; the outline fixed at 275.40 x 183.60 um
 - scan chains stitched by clock branch, without a hold cell on every scan input (run scan-hold-1: 426 hold buffers on shift paths instead of 27,779 cells)
 - the power grid in the north band: both rails under 2.4% in the sign-off command's IR check on signoff-2's database (run ir-grid-1)
@@ -100,7 +100,7 @@ Open (each in `signoff/pending` where the sign-off command has a check for it):
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect, and those guards have not yet been seen to fail on a bad input
 - `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster
-- one mutant survives: the reset of the hold-back flag in one request ingress, which only a one-cycle `rst_n` pulse shows, where the interface requires at least two cycles
+- one mutant survives (29 of 30 and 20 of 20 at commit 84e6997): request ingress 2's `any_held` without its reset. No stimulus that the interface allows shows it, because a core reset of two cycles or more clears the flag at its second edge, and what the flag does in the second reset cycle is cleared by the reset or written only into a tag RAM word that is rewritten before any read that reaches an output. Only a one-cycle `rst_n` pulse shows it. The specification's Verification gives the argument and a bounded model check of one cluster's slice against the mutated copy (`make ingress-reset-proof`: no difference in 16 steps, eight cycles from power-up; `make ingress-reset-proof-bad` finds the difference when a one-cycle reset is allowed). The check is bounded, and an unbounded `pdr` run was undecided after 27 min, so the argument carries the later cycles
 
 ## Using it
 
@@ -116,6 +116,7 @@ is needed only for `make model`.
 | `bash .ci/run` | the test command, in two lanes from an empty build folder: the RTL checks (`make bench mutants coverage`), and the flow through global placement and scan stitching (synthesis, floorplan, grid, scan swap, `gpl`) followed by the early sign-off and the floorplan check on `build/flow/gpl.odb`, with its failing cases; logs in `build/ci/` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run signoff/cpf.toml --only ...` on the RTL |
 | `make gate-checks-bad` | the clock-gate assertions on two broken copies of the RTL, which must fail |
+| `make ingress-reset-proof`, `make ingress-reset-proof-bad` | the surviving mutant against request ingress 2 as written, by bounded model checking (SymbiYosys with ABC) under resets of two cycles or more (about 25 min), and its failing case with a one-cycle reset allowed |
 | `make model` | the cycle model's table and both Murphi models (outside CI, a few minutes) |
 | `make synth floorplan pdn scan gpl place cts repair grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages in that order, each saving a database under `build/flow/`, and the KLayout stream. The repair stage (clock balance and hold repair) runs on the tree's database, and the global route after it routes every net once. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations and `FINAL_FROM=route` takes the final database from the route without the ECO; they are for trial passes only, and nothing in the Makefile or CI sets them |
 | `make early` | `signoff run --early` on the global-placement database |

@@ -424,8 +424,13 @@ run that covers it, or says that it is still open.
        with no hotspot in the congestion map. The adjustments of trial
        grt-layers-1 (M2 0.65, M3 0.5) cost setup and hold at global route
        (run grt-7: -139.2 ps and -168.7 ps against -36.5 ps and +0.7 ps),
-       so they were not adopted.
-     - Open (route-8, route-10, route-11).
+       so they were not adopted. With the fillers and decaps placed after
+       the route instead of before it (run route-12), the first iteration's
+       second group of workers peaked at 43.3 GB, still over the aim, and
+       its count at 60% (37,196) was close to those of route-8 and route-10
+       on the old RTL, so the fillers cause neither the violations nor most
+       of the memory.
+     - Open (route-8, route-10, route-11, route-12).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs
        create, so it was left out of signoff-2.
@@ -481,8 +486,9 @@ run that covers it, or says that it is still open.
        global route saves one full global route (about 18 minutes). The
        global-route stage takes 66 min (grt-6), and the router's first two
        iterations alone took over 3 h 15 min in route-11, so the 6 h 30 min
-       is not reached with the router as it runs now.
-     - Open.
+       is not reached with the router as it runs now. On a slower machine
+       the stages to the global route took 3 h 18 min (run chain-7).
+     - Open (chain-6, chain-7).
    * - FP-12
      - The README's picture showed only the RAMs, pads and M7 bands.
      - minor

@@ -745,6 +745,43 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 79,368 after iteration 0
      - 26,997, 56%
+   * - chain-7
+     - 9c7079c (the stages of c8208c6 to global route), ``make`` stage by
+       stage from an empty build folder on a new machine (Xeon at
+       2.0 GHz), with two bench and mutant jobs beside it until 20:30
+     - synthesis 9 min 02 s, floorplan, grid and scan swap 6 min 10 s,
+       global placement 37 min 11 s, placement 11 min 15 s, tree 15 min
+       35 s, repair 12 min 15 s, global route 1 h 46 min 55 s (8.8 GB):
+       3 h 18 min to the global route against 1 h 50 min in chain-6. Every
+       figure equals chain-6's and grt-6's (+3.7 ps at placement; 2,011,027
+       um, -126.8 ps before and -36.5 ps, TNS -268.4 ps, 54 endpoints, hold
+       +0.7 ps after the global-route stage), so the stages repeat exactly.
+       The longer times come from a slower machine and, in global
+       placement and the tree, from the jobs beside them
+     - -36.5 (grt)
+     - -268.4
+     - 54
+     - +0.7 ps, 0 endpoints
+     - n/a
+     - not run
+     - 26,997, 56%
+   * - route-12
+     - fa2f0ed (fillers and decaps after the detailed route, markers after
+       every iteration), route stage of chain-7 on 8 threads, alone on the
+       machine
+     - pin access 8 min 15 s. Iteration 0: the first group of workers
+       peaked at about 38 GB (machine total, one-minute samples) and the
+       second at 43,296 MB by the router's own count at 50%, against 44.3
+       GB (route-11) and 47.8 GB (chain-6) with the fillers placed first.
+       37,196 violations at 60% after 1 h 21 min 42 s (route-8: 36,771;
+       route-10: 36,423). Still in iteration 0 when this row was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,196 at 60% of iteration 0
+     - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -426,8 +426,8 @@ run that covers it, or says that it is still open.
        (run grt-7: -139.2 ps and -168.7 ps against -36.5 ps and +0.7 ps),
        so they were not adopted. With the fillers and decaps placed after
        the route instead of before it (run route-12), the first iteration's
-       second group of workers peaked at 43.3 GB, still over the aim, and
-       its count at 60% (37,196) was close to those of route-8 and route-10
+       third group of workers still reached about 48 GB in RAM and 2 GB in
+       swap, and its count at 60% (37,196) was close to those of route-8 and route-10
        on the old RTL, so the fillers cause neither the violations nor most
        of the memory.
      - Open (route-8, route-10, route-11, route-12).

@@ -27,11 +27,12 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] \
 set_thread_count 8
 
 # fill
-# Fillers and decaps go in after the router, as in the platform's own flow. Placed before it (up to commit
-# 9c7079c), their instances (197,154 in run route-1) put their M1 pins and obstructions into every design-rule
-# worker that the router keeps alive until its batch of workers is written back, which is where its memory
-# peaks (47.8 GB in run chain-6). Signals use M2 and up, so the fillers' M1 meets no signal wire; the decaps'
-# M1 obstructions lie at least 0.04 um inside their cell, and sign-off's layout check judges what they meet.
+# Fillers and decaps go in after the router, as in the platform's own flow, so that the router's design-rule
+# workers do not hold the M1 pins and obstructions of some 197,000 filler cells (run route-1). This did not
+# lower the router's peak memory (about 48 GB in run route-12 against 47.8 GB in chain-6), nor its count of
+# violations at 60% of the first iteration. Signals use M2 and up, so the fillers' M1 meets no signal wire.
+# The decaps' M1 obstructions lie at least 0.04 um inside their cell, and sign-off's layout check judges what
+# they meet.
 # Each flavour needs fillers of its own implant beside it, so both sets are given.
 set fill_cells {}
 foreach flavour {L SL} {

@@ -770,11 +770,14 @@ area without the RAMs' share, as report_design_area gives it.
        every iteration), route stage of chain-7 on 8 threads, alone on the
        machine
      - pin access 8 min 15 s. Iteration 0: the first group of workers
-       peaked at about 38 GB (machine total, one-minute samples) and the
-       second at 43,296 MB by the router's own count at 50%, against 44.3
-       GB (route-11) and 47.8 GB (chain-6) with the fillers placed first.
+       peaked at about 38 GB (machine total, one-minute samples), the
+       second at 43,296 MB by the router's own count at 50%, and the third
+       at 48.2 GB in RAM with 2.2 GB in swap (machine totals), against
+       44.3 GB (route-11) and 47.8 GB (chain-6) with the fillers placed
+       first, so the peak did not fall.
        37,196 violations at 60% after 1 h 21 min 42 s (route-8: 36,771;
-       route-10: 36,423). Still in iteration 0 when this row was written
+       route-10: 36,423); 70% after 1 h 47 min 47 s. Still in iteration 0
+       when this row was written
      - n/a
      - n/a
      - n/a

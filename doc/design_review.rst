@@ -425,11 +425,10 @@ run that covers it, or says that it is still open.
        grt-layers-1 (M2 0.65, M3 0.5) cost setup and hold at global route
        (run grt-7: -139.2 ps and -168.7 ps against -36.5 ps and +0.7 ps),
        so they were not adopted. With the fillers and decaps placed after
-       the route instead of before it (run route-12), the first iteration's
-       third group of workers still reached about 48 GB in RAM and 2 GB in
-       swap, and its count at 60% (37,196) was close to those of route-8 and route-10
-       on the old RTL, so the fillers cause neither the violations nor most
-       of the memory.
+       the route instead of before it (run route-12), the first iteration
+       still peaked at 47.7 GB and left 79,572 violations (79,368 in
+       chain-6), so the fillers cause neither the violations nor the
+       memory peak.
      - Open (route-8, route-10, route-11, route-12).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs

@@ -776,14 +776,21 @@ area without the RAMs' share, as report_design_area gives it.
        44.3 GB (route-11) and 47.8 GB (chain-6) with the fillers placed
        first, so the peak did not fall.
        37,196 violations at 60% after 1 h 21 min 42 s (route-8: 36,771;
-       route-10: 36,423); 70% after 1 h 47 min 47 s. Still in iteration 0
+       route-10: 36,423). Iteration 0 ended after 3 h 13 min 37 s with
+       79,572 violations (chain-6: 79,368), the router's peak 47,711.66 MB
+       (chain-6: 47,811) and at most 48.3 GB in RAM with 5.9 GB in swap on
+       the machine in the last group. Most markers are M2 end-of-line
+       keep-out (18,906), M2 to recheck (8,890), M2 shorts (4,474), M3 and
+       M4 spacing (4,339 and 3,184) and M1 spacing (3,796); 1,664,131 um of
+       wire, 2,232,722 vias. No marker file was written after iteration 0,
+       so the markers are not yet read by place. Iteration 1 was running
        when this row was written
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 37,196 at 60% of iteration 0
+     - 79,572 after iteration 0
      - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make

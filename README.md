@@ -36,10 +36,9 @@ has run from an empty build folder through global route (run chain-7, the
 figures of grt-6 again: -36.5 ps, 54 endpoints, hold met, on global-route
 parasitics). The router's first iteration on that database (run route-12)
 counted 37,196 violations at 60%, close to the old RTL's counts there
-(36,771 in route-8, 36,423 in route-10). Its memory peaked at about 38 GB and
-43.3 GB in its first two groups of workers and at about 48 GB in RAM and 2 GB
-in swap (machine totals) in the third, so moving the fillers did not lower the
-peak. It was still in its first iteration at landing.
+(36,771 in route-8, 36,423 in route-10), and ended after 3 h 14 min with
+79,572 violations (79,368 in chain-6). The router's own peak was 47.7 GB
+(47.8 GB in chain-6), so moving the fillers did not lower it.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -71,7 +70,7 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
 | detailed route | no violation | current RTL: 79,368 after the router's first iteration and 29,368 at 80% of its second, when the machine stopped; no complete route yet | run route-11 |
-| detailed router's memory | under 42 GB at a fixed thread count | with the fillers and decaps placed after the route: about 38 GB, 43.3 GB and 48 GB plus 2 GB of swap (machine totals) in the first three groups of workers of the first iteration (route-12); with them placed before it, 44.3 GB in the first iteration and 46.2 GB in the second (route-11), 47.8 GB alone on a machine (chain-6); all on 8 threads | runs route-12, route-11, chain-6 |
+| detailed router's memory | under 42 GB at a fixed thread count | with the fillers and decaps placed after the route: 47.7 GB in the first iteration by the router's own count, 48.3 GB in RAM and 5.9 GB in swap on the machine (route-12); with them placed before it, 44.3 GB in the first iteration and 46.2 GB in the second (route-11), 47.8 GB alone on a machine (chain-6); all on 8 threads | runs route-12, route-11, chain-6 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -98,7 +97,7 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command has a check for it):
 - setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration's third group of workers still reached about 48 GB in RAM and 2 GB in swap (route-12), so the fillers are not what fills the memory. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative

@@ -8,9 +8,11 @@ file mkdir $report_dir
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# The router runs on the thread count of flow/settings.tcl (droute_threads), which its memory bounds; its result
-# depends on that count, which is fixed there.
-set_thread_count $droute_threads
+# The router runs on the 14 threads of pin access and the global route (route_threads in flow/settings.tcl). Its
+# memory follows its groups of workers, not its threads: 47.8 GB on 14 threads (run route-8) and 47.7 GB on 8
+# (route-12), while 8 threads took 3 h 14 min for the first iteration on a 2.0 GHz machine. Its result depends
+# on the thread count, which is fixed there.
+set_thread_count $route_threads
 # Each of the router's first three iterations rips up and reroutes everything; on this design the first took
 # two hours on 14 threads and left 75,594 violations (run route-5). CPF_DROUTE_END_ITER, the last iteration to
 # run counted from 0, bounds them for a first pass that is meant to reach sign-off within a session, and leaves
@@ -20,10 +22,14 @@ if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
     set end_iter $::env(CPF_DROUTE_END_ITER)
 }
 puts "cpf route: detailed route up to iteration $end_iter"
-# Markers are written after every iteration, so that where and on which rule the first iterations leave them
-# can be read while the router goes on.
-detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-    -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
+# Markers are written after every iteration, iteration 0 too (the router's debug switch 'report'; its
+# -drc_report_iter_step skips iteration 0), as reports/route_drc.rpt-N.rpt, so that where and on which rule the
+# first iterations leave them can be read while the router goes on. The router's debug switch 'snapshot' writes
+# the routed database after every iteration but the last (drt_iterN.odb in build/flow), from which a route that
+# was stopped can be taken up again by hand; the flow itself never reads them.
+set_debug_level DRT report 1
+set_debug_level DRT snapshot 1
+detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter $end_iter -verbose 1
 set_thread_count 8
 
 # fill

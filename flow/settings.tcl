@@ -129,9 +129,10 @@ proc unbuffered_ports {} {
 }
 
 set_thread_count 8
-# Pin access and the global route run on 14 threads. The detailed router runs on 8: it holds the results of a
-# quarter of its workers at a time: 43.3 GB at 8 threads (run route-11) and 47.8 GB at 14 (route-8) on this
-# design, where the machine has 47 GB. Its result depends on the thread count, which is fixed here.
+# Pin access, the global route and the detailed route run on 14 threads. The detailed router holds the results
+# of a quarter of its workers at a time, so its memory hardly follows the thread count: 47.8 GB at 14 threads
+# (run route-8), 43.3 to 47.7 GB at 8 (route-11, route-12) on this design, where the machine has 47 GB. The
+# ECO's router runs on 8. Results depend on the thread count, which is fixed here.
 set route_threads 14
 set droute_threads 8
 # the kit's SIMPLE libraries carry timing groups on output pins

@@ -24,11 +24,11 @@ if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
 puts "cpf route: detailed route up to iteration $end_iter"
 # Markers are written after every iteration, iteration 0 too (the router's debug switch 'report'; its
 # -drc_report_iter_step skips iteration 0), as reports/route_drc.rpt-N.rpt, so that where and on which rule the
-# first iterations leave them can be read while the router goes on. The router's debug switch 'snapshot' writes
-# the routed database after every iteration but the last (drt_iterN.odb in build/flow), from which a route that
-# was stopped can be taken up again by hand; the flow itself never reads them.
+# first iterations leave them can be read while the router goes on. The route runs in one piece: a router started
+# again on a partly routed database stops on DRT-1231 at pins that cross a worker's edge on nets with markers,
+# and its first iterations cost as much there as on an unrouted one (runs/route-windows-1.rst), so the database
+# of each iteration (the router's debug switch 'snapshot', used in run route-13) is not written.
 set_debug_level DRT report 1
-set_debug_level DRT snapshot 1
 detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter $end_iter -verbose 1
 set_thread_count 8
 

@@ -9,9 +9,10 @@ file mkdir $report_dir
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # The router runs on the 14 threads of pin access and the global route (route_threads in flow/settings.tcl). Its
-# memory follows its groups of workers, not its threads: 47.8 GB on 14 threads (run route-8) and 47.7 GB on 8
-# (route-12), while 8 threads took 3 h 14 min for the first iteration on a 2.0 GHz machine. Its result depends
-# on the thread count, which is fixed there.
+# memory follows its groups of workers, not its threads: 47.8 GB on 14 threads (runs route-8 and route-13) and
+# 47.7 GB on 8 (route-12), while the first iteration took 1 h 59 min on 14 threads (route-13) and 3 h 14 min on
+# 8 (route-12) on a 2.0 GHz machine, with the same 79,572 violations. Its result depends on the thread count,
+# which is fixed there.
 set_thread_count $route_threads
 # Each of the router's first three iterations rips up and reroutes everything; on this design the first took
 # two hours on 14 threads and left 75,594 violations (run route-5). CPF_DROUTE_END_ITER, the last iteration to

@@ -428,8 +428,20 @@ run that covers it, or says that it is still open.
        the route instead of before it (run route-12), the first iteration
        still peaked at 47.7 GB and left 79,572 violations (79,368 in
        chain-6), so the fillers cause neither the violations nor the
-       memory peak.
-     - Open (route-8, route-10, route-11, route-12).
+       memory peak. On 14 threads (run route-13) the first iteration took
+       1 h 59 min instead of 3 h 14 min with the same 79,572 violations
+       and a peak of 47.8 GB, so the thread count sets the time but not the
+       memory. Windows of 4% of the die (run route-windows-1) reached 1
+       violation in four iterations of about equal cost; removing the M3
+       straps or M7 changed neither the markers nor the memory; the
+       adjustments of grt-layers-1 left 16% and 33% fewer violations after
+       the first two iterations; and a route started again on a partly
+       routed database stopped on DRT-1231, or, with the nets that carry
+       markers unrouted, cost as much as starting over. A complete route
+       therefore needs about four first iterations in one run (estimated
+       from the windows: about 8 h on 14 threads of the slower machine).
+     - Open (route-8, route-10, route-11, route-12, route-13,
+       route-windows-1).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs
        create, so it was left out of signoff-2.
@@ -486,8 +498,12 @@ run that covers it, or says that it is still open.
        global-route stage takes 66 min (grt-6), and the router's first two
        iterations alone took over 3 h 15 min in route-11, so the 6 h 30 min
        is not reached with the router as it runs now. On a slower machine
-       the stages to the global route took 3 h 18 min (run chain-7).
-     - Open (chain-6, chain-7).
+       the stages to the global route took 3 h 18 min (run chain-7). The
+       router now runs on 14 threads: 1 h 59 min for its first iteration on
+       the slower machine (route-13), and about four such iterations for a
+       complete route (windows of route-windows-1), so the route alone
+       exceeds 6 h 30 min there.
+     - Open (chain-6, chain-7, route-13).
    * - FP-12
      - The README's picture showed only the RAMs, pads and M7 bands.
      - minor

@@ -792,6 +792,48 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 79,572 after iteration 0
      - 26,997, 56% (grt-6)
+   * - route-windows-1
+     - scratch trials (``runs/route_window_trial.tcl``) on windows W1 and W2
+       of chain-7's global-route database, 4.0% of the die each, routed
+       globally again; 4 threads each beside route-13
+     - W1 as it stands: 2,475, 445, 370 and 1 violations after iterations 0
+       to 3 (12 to 21 min each); W2: 2,773 and 608. Without the M3 straps
+       in W1: 2,379 after iteration 0; with the adjustments of
+       grt-layers-1: 2,082 and 298; up to M6 only: as many markers and as
+       much memory at 60% of iteration 0. A route taken up from a routed
+       window stops on DRT-1231 at pins that cross a worker's edge on nets
+       with markers; with the wires of every net with a marker removed it
+       goes on, but its first iteration costs as much as iteration 0 (53
+       against 50 CPU minutes) and leaves 2,545 (runs/route-windows-1.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - W1: 1 after iteration 3
+     - n/a
+   * - route-13
+     - 260e77e (detailed router on 14 threads, markers after iteration 0
+       too, a database after every iteration), the route stage run by hand
+       on chain-7's global-route database, with the window trials of
+       route-windows-1 beside it
+     - pin access 6 min 48 s. Iteration 0: 1 h 58 min 44 s against 3 h 13
+       min 37 s on 8 threads (route-12), 23 h 17 min of CPU, the same
+       79,572 violations as route-12, the router's peak 47,762.81 MB
+       (route-12: 47,711.66 MB) and at most 48.3 GB in RAM with up to
+       8.7 GB in swap on the machine. The marker report after iteration 0
+       lists 48,500 markers (the router counts 79,572): M2 end-of-line
+       keep-out 7,608, M2 to recheck 4,465, M2 shorts 4,006, M3 spacing
+       3,127; by 20 um tile from 0 to 1,043, nowhere above 2.2% of them,
+       the densest in the middle and west of the die and the fewest along
+       the north edge strip above the tag RAMs and the east edge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,572 after iteration 0
+     - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -34,11 +34,13 @@ The current commit has not been through `make signoff`, and no detailed route
 has completed on it. Its RTL passes bench, mutants and coverage, and its flow
 has run from an empty build folder through global route (run chain-7, the
 figures of grt-6 again: -36.5 ps, 54 endpoints, hold met, on global-route
-parasitics). The router's first iteration on that database (run route-12)
-counted 37,196 violations at 60%, close to the old RTL's counts there
-(36,771 in route-8, 36,423 in route-10), and ended after 3 h 14 min with
-79,572 violations (79,368 in chain-6). The router's own peak was 47.7 GB
-(47.8 GB in chain-6), so moving the fillers did not lower it.
+parasitics). The router's first iteration on that database ended after
+3 h 14 min on 8 threads (run route-12) and 1 h 59 min on 14 (route-13), both
+with 79,572 violations (79,368 in chain-6) and a peak of 47.7 to 47.8 GB.
+Trials on windows of 4% of the die (route-windows-1) show the router
+reaching 1 violation in four iterations, each costing about as much as the
+first, so a complete route of the whole design takes about four times its
+first iteration, longer than a working session on this machine.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -69,8 +71,8 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path of the current flow -36.5 ps (TNS -268 ps, 54 endpoints) | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6 |
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | current RTL: 79,368 after the router's first iteration and 29,368 at 80% of its second, when the machine stopped; no complete route yet | run route-11 |
-| detailed router's memory | under 42 GB at a fixed thread count | with the fillers and decaps placed after the route: 47.7 GB in the first iteration by the router's own count, 48.3 GB in RAM and 5.9 GB in swap on the machine (route-12); with them placed before it, 44.3 GB in the first iteration and 46.2 GB in the second (route-11), 47.8 GB alone on a machine (chain-6); all on 8 threads | runs route-12, route-11, chain-6 |
+| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13), 79,368 before the fillers moved and 29,368 at 80% of the second iteration, when the machine stopped (route-11); no complete route yet. A window of 4% of the die reaches 1 after four iterations | runs route-11, route-12, route-13, route-windows-1 |
+| detailed router's memory | under 42 GB at a fixed thread count | 47.8 GB in the first iteration on 14 threads (route-13) and 47.7 GB on 8 (route-12) by the router's own count, 48.3 GB in RAM with up to 8.7 GB in swap on the machine; 44.3 GB in the first iteration and 46.2 GB in the second with the fillers placed before the route (route-11, 8 threads) | runs route-13, route-12, route-11 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -97,13 +99,13 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command has a check for it):
 - setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect. `make cts-guards-bad` sees the stage stop on five small placed designs, on a RAM off the tree's leaves, on a clock without a register tree root, and on a clock walk that finds no gate net, no ungated register or fewer RAM buffers than RAMs. The check for a buffer on a RAM's clock after `insert_buffer` has no failing case. The target took 2 min 14 s at commit f85b38b, so `make signoff` leaves it out and it is run by hand
-- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). On a slower machine the same stages took 3 h 18 min to the global route and 8 min for pin access (chain-7, route-12), so the stage times are a property of the machine as much as of the flow. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster
+- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). On a slower machine the same stages took 3 h 18 min to the global route and 8 min for pin access (chain-7, route-12), so the stage times are a property of the machine as much as of the flow. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster. On 14 threads the first iteration takes 1 h 59 min on the slower machine (route-13), and a complete route about four such iterations, so the route alone is longer than the 6 h 30 min
 - one mutant survives (29 of 30 and 20 of 20 at commit 84e6997): request ingress 2's `any_held` without its reset. No stimulus that the interface allows shows it, because a core reset of two cycles or more clears the flag at its second edge, and what the flag does in the second reset cycle is cleared by the reset or written only into a tag RAM word that is rewritten before any read that reaches an output. Only a one-cycle `rst_n` pulse shows it. The specification's Verification gives the argument and a bounded model check of one cluster's slice against the mutated copy (`make ingress-reset-proof`: no difference in 16 steps, eight cycles from power-up, 24 min 37 s at commit fa2f0ed; `make ingress-reset-proof-bad` finds the difference when a one-cycle reset is allowed). The check is bounded, and an unbounded `pdr` run was undecided after 27 min, so the argument carries the later cycles
 
 ## Using it

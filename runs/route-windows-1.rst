@@ -80,7 +80,12 @@ rows; the M2 markers to recheck lie over SDFH (184 of 425) and OAI22 (109).
 These are the first pass's wire ends among dense pins, and the router's later
 iterations clear them: W1 went from 2,475 to 1 in four iterations. The one
 marker that stayed in iterations 3 to 5 is an M3 short between a signal net
-and VDD, 3 nm wide (132.21, 75.87 um); it was not read further.
+and VDD, 3 nm wide (132.21, 75.87 um). There the grid's via stack from a VDD
+M5 strap (x 132.192 to 132.312 um) down to the M2 rail carries an M3 patch
+of 90 by 34 nm (x 132.207 to 132.297 um), which the signal's M3 touches at its
+west edge. Such stacks stand on every rail under every M5 strap, so the whole
+design may keep a few dozen of these; the router's later iterations were not
+run long enough on a window to show whether it clears them.
 
 What the trials show
 --------------------

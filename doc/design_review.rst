@@ -378,7 +378,18 @@ run that covers it, or says that it is still open.
        (old RTL: -206.6 ps), no gate of a link or queue slot below -28.9 ps
        at global route, and -38.1 ps (177 endpoints) after the global-route
        stage's setup repair; with the common clock path of cts-common-1,
-       -36.5 ps (54 endpoints, grt-6). Setup is not yet met.
+       -36.5 ps (54 endpoints, grt-6). Setup is not yet met. The reports of
+       chain-7's global-route stage put the worst path at a cluster 5
+       request input into a request-ingress entry flop, whose clock arrives
+       54 ps before the mean arrival at SS (428.6 against 482.9 ps), while
+       at FF the same unit's entry flops are clocked up to 68.5 ps after it
+       (333.4 against 264.9 ps). The hold repair therefore puts four to
+       eight hold buffers on each such input, which cost up to 250 ps at SS.
+       Both offsets lie outside the 42 ps port window, so the tree, not the
+       logic, is the next fix: these port registers must track the mean
+       arrival at both corners. The tree stage's own report gives 217.5 to
+       500.4 ps of latency at SS over the clk registers, with request-ingress
+       entries at both ends.
    * - FP-2
      - One-cycle crossings of the middle band carried about 400 ps of
        repeaters from a link's stage-1 side to its stage-2 buffer (cts-7).

@@ -382,9 +382,10 @@ run that covers it, or says that it is still open.
        chain-7's global-route stage put the worst path at a cluster 5
        request input into a request-ingress entry flop, whose clock arrives
        54 ps before the mean arrival at SS (428.6 against 482.9 ps), while
-       at FF the same unit's entry flops are clocked up to 68.5 ps after it
-       (333.4 against 264.9 ps). The hold repair therefore puts four to
-       eight hold buffers on each such input, which cost up to 250 ps at SS.
+       at FF the worst hold path ends at an entry flop of the same unit
+       that is clocked 68.5 ps after it (333.4 against 264.9 ps). The hold
+       repair put three to eight hold buffers on each input in the reported
+       paths, up to 250 ps at SS.
        Both offsets lie outside the 42 ps port window, so the tree, not the
        logic, is the next fix: these port registers must track the mean
        arrival at both corners. The tree stage's own report gives 217.5 to

@@ -97,7 +97,7 @@ Closed:
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
-- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw. In chain-7's global-route reports the worst path (-36.5 ps) runs from a cluster 5 input into a request-ingress entry flop that is clocked 54 ps before the mean arrival at SS, while that unit's entry flops are clocked up to 68.5 ps after it at FF, so the hold repair puts four to eight hold buffers on each such input and they cost up to 250 ps at SS. Both offsets exceed the 42 ps port window, so the next fix is in the tree: the port registers must follow the mean arrival at both corners. Not yet done
+- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw. In chain-7's global-route reports the worst path (-36.5 ps) runs from a cluster 5 input into a request-ingress entry flop that is clocked 54 ps before the mean arrival at SS, while at FF the worst hold path ends at an entry flop of the same unit that is clocked 68.5 ps after it. The hold repair put three to eight hold buffers on each input in the reported paths, up to 250 ps at SS. Both offsets exceed the 42 ps port window, so the next fix is in the tree: the port registers must follow the mean arrival at both corners. Not yet done
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
 - detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings

@@ -826,13 +826,17 @@ area without the RAMs' share, as report_design_area gives it.
        keep-out 7,608, M2 to recheck 4,465, M2 shorts 4,006, M3 spacing
        3,127; by 20 um tile from 0 to 1,043, nowhere above 2.2% of them,
        the densest in the middle and west of the die and the fewest along
-       the north edge strip above the tag RAMs and the east edge
+       the north edge strip above the tag RAMs and the east edge.
+       Iteration 1: 45,422 violations at 60% (1 h 47 min into it) and
+       29,017 at 80% (2 h 16 min; route-11: 29,368), with up to 48.3 GB in
+       RAM and 9.1 GB in swap on the machine; it was still running when
+       the session ended, so the run has no final count or database
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 79,572 after iteration 0
+     - 79,572 after iteration 0; 29,017 at 80% of iteration 1
      - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make

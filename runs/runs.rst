@@ -830,7 +830,7 @@ area without the RAMs' share, as report_design_area gives it.
        Iteration 1: 45,422 violations at 60% (1 h 47 min into it) and
        29,017 at 80% (2 h 16 min; route-11: 29,368), with up to 48.3 GB in
        RAM and 9.1 GB in swap on the machine; it was still running when
-       the session ended, so the run has no final count or database
+       the machine was stopped, so the run has no final count or database
      - n/a
      - n/a
      - n/a

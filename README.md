@@ -38,11 +38,11 @@ parasitics). The router's first iteration on that database ended after
 3 h 14 min on 8 threads (run route-12) and 1 h 59 min on 14 (route-13), both
 with 79,572 violations (79,368 in chain-6) and a peak of 47.7 to 47.8 GB.
 The second iteration of route-13 had brought them to 29,017 at 80% after
-2 h 16 min when the session ended.
+2 h 16 min when the machine was stopped.
 Trials on windows of 4% of the die (route-windows-1) show the router
 reaching 1 violation in four iterations, each costing about as much as the
 first, so a complete route of the whole design takes about four times its
-first iteration, longer than a working session on this machine.
+first iteration, about 8 h on this machine.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -73,7 +73,7 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path of the current flow -36.5 ps (TNS -268 ps, 54 endpoints) | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6 |
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the session); 79,368 and 29,368 there before the fillers moved (route-11); no complete route yet. A window of 4% of the die reaches 1 after four iterations | runs route-11, route-12, route-13, route-windows-1 |
+| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 79,368 and 29,368 there before the fillers moved (route-11); no complete route yet. A window of 4% of the die reaches 1 after four iterations | runs route-11, route-12, route-13, route-windows-1 |
 | detailed router's memory | under 42 GB at a fixed thread count | 47.8 GB in the first iteration on 14 threads (route-13) and 47.7 GB on 8 (route-12) by the router's own count, 48.3 GB in RAM with up to 8.7 GB in swap on the machine; 44.3 GB in the first iteration and 46.2 GB in the second with the fillers placed before the route (route-11, 8 threads) | runs route-13, route-12, route-11 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |

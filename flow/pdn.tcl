@@ -64,7 +64,12 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $bump_pitch -
     -nets {VDD VSS} -offset [expr {4 * $bump_pitch + $channel_start + 33.5 - $core_left}]
 
 # vias
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along each row, where pdngen's own array puts a V1 cut every 36 nm: 5.0 million
+# cuts, which the detailed router loads as fixed shapes into every worker. On a window of the die (trial nov1,
+# runs/route-windows-2.rst) the router without them left the same 2,475 violations after its first iteration,
+# with a peak 28% lower (3.9 GB against 5.4) and 12% less CPU time. One cut every 0.54 um, twice the strap
+# spacing of the rows, still ties the two rails together every 20 cell sites.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 # M3 straps tie the rails together from below. pdngen finds no M3 to M5 via stack on them (PDN-0179), so the
 # rails reach M5 directly.
 add_pdn_connect -grid core -layers {M2 M3}

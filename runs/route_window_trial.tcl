@@ -117,6 +117,30 @@ if {$variant eq "nom3"} {
     }
     puts "trial: removed $n M3 strap shapes and M2-M3 vias in the window"
 }
+if {$variant eq "nov1"} {
+    # every via of the grid between the M1 and M2 rails removed (the whole die)
+    set n 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach sw [$net getSWires] {
+            foreach box [$sw getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getBottomLayer] getName] eq "M1"} { odb::dbSBox_destroy $box; incr n }
+            }
+        }
+    }
+    puts "trial: removed $n M1-M2 via arrays of the grid"
+}
+if {[info exists ::env(CPF_TRIAL_PAD)]} {
+    # the window's cells legalised again with CPF_TRIAL_PAD sites of padding on each side
+    set_placement_padding -global -left $::env(CPF_TRIAL_PAD) -right $::env(CPF_TRIAL_PAD)
+    set t0 [clock seconds]
+    detailed_placement
+    puts "trial: legalised with padding $::env(CPF_TRIAL_PAD) in [expr {[clock seconds] - $t0}] s"
+    check_placement
+}
 set top [expr {[info exists ::env(CPF_TRIAL_TOP)] ? $::env(CPF_TRIAL_TOP) : "M7"}]
 set_routing_layers -signal M2-$top -clock M4-$top
 puts "trial: signal layers M2-$top"

@@ -353,6 +353,8 @@ repair_clock_nets
 
 # scan_en was constant until now, so its net gets its buffer tree here.
 repair_design -slew_margin 10 -cap_margin 10
+# padding as in flow/place.tcl
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > [file join $report_dir cts_skew.rpt]

@@ -105,7 +105,11 @@ if stage == "eco":
             inst.setPlacementStatus("LOCKED")
             held_cells.append(inst)
     log(f"cpf eco: {len(held_cells)} unchanged cells held in place for the legalisation")
+# padding as in flow/place.tcl
+tcl("set_placement_padding -global -left 1 -right 1")
 tcl("detailed_placement")
+# The fillers close the padding's gaps, so the checks after them run without it.
+tcl("set_placement_padding -global -left 0 -right 0")
 for inst in held_cells:
     inst.setPlacementStatus("PLACED")
 # The routed database gets its fillers back here. Ahead of the global route they wait for the route stage, since

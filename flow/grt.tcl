@@ -36,6 +36,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 repair_timing -hold -hold_margin 5 -max_utilization 85
 global_route -start_incremental
+# padding as in flow/place.tcl
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair.rpt]
 

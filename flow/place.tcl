@@ -61,6 +61,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 30 -max_utilization 70
 
 # legalization
+# The legaliser keeps a site free on each side of every cell, as global placement did (-pad_left 1 -pad_right 1),
+# so that neighbouring cells' M1 pins are not packed together for the router's first pass. On a window of the die
+# (trial pad1, runs/route-windows-2.rst) this left 2,086 violations after the router's first iteration against
+# 2,475, and 19% fewer at 60% of its second. The later stages legalise with the same padding.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -838,6 +838,23 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 79,572 after iteration 0; 29,017 at 80% of iteration 1
      - 26,997, 56% (grt-6)
+   * - route-windows-2
+     - scratch trials (``runs/route_window_trial.tcl``) on window W1 of
+       chain-7's global-route database, 4 threads each beside chain-8
+     - a profile of iteration 0 (68% of the router's samples in worker
+       setup, 33% on fixed shapes and 27% on wires around the worker); the
+       grid's M1 to M2 via arrays removed: the same 2,475 violations after
+       iteration 0, the router's peak 3,892 MB against 5,401 MB (-28%), 12%
+       less CPU; one site of padding on each side of every cell in
+       legalisation: 2,086 after iteration 0 and 408 after iteration 1
+       (w1base: 2,475 and 445) (runs/route-windows-2.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - W1 with padding: 408 after iteration 1
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

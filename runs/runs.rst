@@ -855,6 +855,24 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - W1 with padding: 408 after iteration 1
      - n/a
+   * - route-14
+     - scratch run (not the flow): chain-7's global-route database with the
+       grid's 1,765 M1 to M2 via arrays removed, then the route stage's
+       router (14 threads, markers after iteration 0) bounded to iteration
+       0; beside it chain-8's placement, tree, repair and global-route
+       stages (1 to 14 threads)
+     - pin access as route-13. Iteration 0: 1 h 34 min 23 s (route-13:
+       1 h 58 min 44 s), 20 h 16 min of CPU (23 h 17 min), 79,606
+       violations (79,572), the router's peak 41,788.73 MB (47,762.81 MB,
+       -12.5%); the machine held up to 48.3 GB in RAM and 2.4 GB in swap
+       while chain-8's pin access ran beside it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,606 after iteration 0
+     - 26,997, 56% (grt-6)
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -42,7 +42,17 @@ The second iteration of route-13 had brought them to 29,017 at 80% after
 Trials on windows of 4% of the die (route-windows-1) show the router
 reaching 1 violation in four iterations, each costing about as much as the
 first, so a complete route of the whole design takes about four times its
-first iteration, about 8 h on this machine.
+first iteration.
+Two flow changes since then come from further window trials
+(route-windows-2): the grid now joins the M1 and M2 rails with one V1 cut
+every 0.54 um instead of every 36 nm (5.0 million cuts that the router
+loaded into every worker; without them a window kept its violations with a
+28% lower peak), and legalisation keeps one free site beside every cell, as
+global placement already did (16% fewer violations after the first
+iteration on a window). On chain-7's database without the V1 arrays the
+first iteration took 1 h 34 min with a router peak of 41.8 GB (route-14,
+against 47.8 GB in route-13). Chain-8 runs the current flow from an empty
+build folder with both changes; its figures are in the run table.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -73,8 +83,8 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path of the current flow -36.5 ps (TNS -268 ps, 54 endpoints) | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6 |
 | hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 79,368 and 29,368 there before the fillers moved (route-11); no complete route yet. A window of 4% of the die reaches 1 after four iterations | runs route-11, route-12, route-13, route-windows-1 |
-| detailed router's memory | under 42 GB at a fixed thread count | 47.8 GB in the first iteration on 14 threads (route-13) and 47.7 GB on 8 (route-12) by the router's own count, 48.3 GB in RAM with up to 8.7 GB in swap on the machine; 44.3 GB in the first iteration and 46.2 GB in the second with the fillers placed before the route (route-11, 8 threads) | runs route-13, route-12, route-11 |
+| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 79,368 and 29,368 there before the fillers moved (route-11); 79,606 after the first iteration without the grid's V1 arrays (route-14); no complete route yet. A window of 4% of the die reaches 1 after four iterations, and 408 after two with one free site beside every cell (445 without) | runs route-11, route-12, route-13, route-14, route-windows-1, route-windows-2 |
+| detailed router's memory | under 42 GB at a fixed thread count | 41.8 GB in the first iteration on 14 threads with the grid's V1 arrays taken out of chain-7's database (route-14, a scratch run, not the flow); 47.8 GB in the first iteration on 14 threads (route-13) and 47.7 GB on 8 (route-12) by the router's own count, 48.3 GB in RAM with up to 8.7 GB in swap on the machine; 44.3 GB in the first iteration and 46.2 GB in the second with the fillers placed before the route (route-11, 8 threads) | runs route-14, route-13, route-12, route-11 |
 | port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
@@ -99,9 +109,9 @@ Closed:
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
-- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw. In chain-7's global-route reports the worst path (-36.5 ps) runs from a cluster 5 input into a request-ingress entry flop that is clocked 54 ps before the mean arrival at SS, while at FF the worst hold path ends at an entry flop of the same unit that is clocked 68.5 ps after it. The hold repair put three to eight hold buffers on each input in the reported paths, up to 250 ps at SS. Both offsets exceed the 42 ps port window, so the next fix is in the tree: the port registers must follow the mean arrival at both corners. Not yet done
+- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw. In chain-7's global-route reports the worst path (-36.5 ps) runs from a cluster 5 input into a request-ingress entry flop that is clocked 54 ps before the mean arrival at SS, while at FF the worst hold path ends at an entry flop of the same unit that is clocked 68.5 ps after it. The hold repair put three to eight hold buffers on each input in the reported paths, up to 250 ps at SS. Both offsets exceed the 42 ps port window, so the next fix is in the tree: the port registers must follow the mean arrival at both corners. The project's clock check on chain-7's global-route database (runs/clock-grt-1.rst) puts all 11,304 port registers within -37.1 to +31.0 ps of the mean at SS on placement parasitics, but -42.4 to +67.8 ps (119 outside the window) on global-route parasitics, with 130.5 ps of clock slew. The outliers are whole gate groups behind a few detoured clock nets (request ingress 2 and 5, R1 element 1's queue slots): the global router puts clock nets that reach register pins on the signal layers, M2 to M7, and a few of them take twice the placement estimate's capacitance, while over all clock nets the difference is 5 to 9%. The balance of the repair stage sees only the placement estimate, and had added delay to one of the late groups. The fix named there, a second balance on global-route parasitics in the global-route stage that can also take delay back out, is not yet written
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative

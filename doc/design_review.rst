@@ -390,7 +390,14 @@ run that covers it, or says that it is still open.
        logic, is the next fix: these port registers must track the mean
        arrival at both corners. The tree stage's own report gives 217.5 to
        500.4 ps of latency at SS over the clk registers, with request-ingress
-       entries at both ends.
+       entries at both ends. On global-route parasitics the project's clock
+       check puts the port registers at -42.4 to +67.8 ps from the mean at
+       SS (119 outside the window) and -21.6 to +52.7 ps at FF (96), against
+       -37.1 to +31.0 ps on the placement estimate (run clock-grt-1): whole
+       gate groups behind a few detoured clock nets, since the global router
+       routes clock nets that reach register pins on the signal layers. The
+       balance runs on the placement estimate only; a balance on
+       global-route parasitics is the fix named there, not yet written.
    * - FP-2
      - One-cycle crossings of the middle band carried about 400 ps of
        repeaters from a link's stage-1 side to its stage-2 buffer (cts-7).
@@ -452,8 +459,16 @@ run that covers it, or says that it is still open.
        markers unrouted, cost as much as starting over. A complete route
        therefore needs about four first iterations in one run (estimated
        from the windows: about 8 h on 14 threads of the slower machine).
-     - Open (route-8, route-10, route-11, route-12, route-13,
-       route-windows-1).
+       A profile on a window (run route-windows-2) put two thirds of the
+       router's time in setting up workers; the grid's 5.0 million V1 cuts
+       between the M1 and M2 rails caused no violation but took 28% of the
+       window's peak, and on the whole design the first iteration without
+       them peaked at 41.8 GB instead of 47.8 GB (run route-14, scratch).
+       The grid now has one V1 cut every 0.54 um, and legalisation keeps a
+       free site beside every cell (16% fewer violations after the first
+       iteration on a window). Chain-8 takes both through the whole flow.
+     - Open (route-8, route-10, route-11, route-12, route-13, route-14,
+       route-windows-1, route-windows-2, chain-8).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs
        create, so it was left out of signoff-2.

@@ -90,3 +90,24 @@ see these outliers. What would: a second balance on global-route
 parasitics inside the global-route stage, which also takes delay cells out
 of groups that ended late, with the slew mending of
 ``scripts/clock_balance.py`` on the detoured nets. Not yet written.
+
+Trial: a balance on global-route parasitics
+-------------------------------------------
+
+``runs/clock_grt_balance_trial.py`` (scratch) on chain-7's ``grt.odb``, at SS
+on global-route parasitics: groups later than 12 ps lose the balance's delay
+cells, earlier ones get BUFx2 cells (made in odb: ``insert_buffer`` stopped
+with SIGFPE in the legaliser's ``pointOffMacro`` inside the incremental
+global route), then legalisation and the incremental global route, three
+rounds, 7 min 42 s. Round 0 removed 18 delay cells and added 144, round 1
+removed 7 and added 68, round 2 added 9. The project's clock check on the
+result: port registers -14.4 to +36.5 ps at SS and -11.7 to +26.0 ps at FF
+(before: -42.4 to +67.8 and -21.6 to +52.7), none outside 42 ps; clk skew
+63.8 ps at SS and 53.4 ps at FF (110.3 and 82.1); clock slew still 130.3 ps
+at SS, since the slew mending was not run. Timing of the result without any
+new repair (SS setup, SS and FF hold, global-route parasitics): setup
+-125.7 ps, TNS -25,722.9 ps, 1,195 endpoints, hold -23.4 ps (262), against
+-37.6 ps (61) and -1.0 ps (1) on the same database before, because the
+setup and hold repairs had been made for the old arrivals. So the balance
+belongs ahead of the global-route stage's repairs, not after them. Not yet
+in the flow.

@@ -873,6 +873,30 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 79,606 after iteration 0
      - 26,997, 56% (grt-6)
+   * - chain-8
+     - f9812ae (grid with one V1 cut every 0.54 um, legalisation with a free
+       site beside every cell), from an empty build folder through the
+       route stage; synthesis to scan 11 min, global placement 35 min,
+       placement 11 min, tree 17 min, repair 13 min, global-route stage
+       1 h 43 min beside route-14 and the trials
+     - placement +3.2 ps; after the tree -81.6 ps; global route overflow 0,
+       2,008,920 um, M2 63.6%; before its repairs -121.9 ps, after the
+       setup repair -15.1 ps, after the hold repair, legalisation and the
+       incremental route -103.6 ps (TNS -3,347.8 ps, 113 endpoints), hold
+       +1.5 ps. The worst paths run from cluster 5 inputs through seven hold
+       buffers into request ingress 5's entries clocked 43 ps before the
+       mean (runs/clock-grt-1.rst). Route stage: pin access 1 min 9 s
+       (chain-7: 6 min 48 s); iteration 0 1 h 43 min 37 s, 23 h 24 min of
+       CPU, 75,686 violations (route-13: 79,572), the router's peak
+       43,304.70 MB (route-13: 47,762.81 MB); stopped with the machine in
+       iteration 1
+     - -103.6
+     - -3,347.8
+     - 113
+     - +1.5 ps, 0 endpoints
+     - n/a
+     - 75,686 after iteration 0
+     - not recorded
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

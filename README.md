@@ -51,8 +51,16 @@ loaded into every worker; without them a window kept its violations with a
 global placement already did (16% fewer violations after the first
 iteration on a window). On chain-7's database without the V1 arrays the
 first iteration took 1 h 34 min with a router peak of 41.8 GB (route-14,
-against 47.8 GB in route-13). Chain-8 runs the current flow from an empty
-build folder with both changes; its figures are in the run table.
+against 47.8 GB in route-13). Chain-8 ran the current flow from an empty
+build folder with both changes: pin access 1 min 9 s instead of 6 min 48 s,
+and a first iteration of 1 h 44 min with 75,686 violations and a router
+peak of 43.3 GB (route-13: 79,572 and 47.8 GB), still above 42 GB. Its global
+route ended at -103.6 ps of setup (113 endpoints): the legalisation with
+padding after the hold repair lengthened the hold buffers' wires on cluster
+inputs into request-ingress entries clocked early. A trial balance on
+global-route parasitics (runs/clock-grt-1.rst) brings every port register
+within the 42 ps window at SS and FF, but belongs ahead of that stage's
+repairs; it is not yet in the flow.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's

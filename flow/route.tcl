@@ -14,23 +14,61 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # 8 (route-12) on a 2.0 GHz machine, with the same 79,572 violations. Its result depends on the thread count,
 # which is fixed there.
 set_thread_count $route_threads
-# Each of the router's first three iterations rips up and reroutes everything; on this design the first took
-# two hours on 14 threads and left 75,594 violations (run route-5). CPF_DROUTE_END_ITER, the last iteration to
-# run counted from 0, bounds them for a first pass that is meant to reach sign-off within a session, and leaves
-# the violations that the later iterations would mend; the flow's own setting is 64.
-set end_iter 64
-if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
-    set end_iter $::env(CPF_DROUTE_END_ITER)
+# The router runs its iterations one at a time (its -single_step_dr mode) on a schedule of the project's own, since
+# its setting up of each worker costs two thirds of an iteration (runs/route-windows-2.rst) and its own schedule
+# ("size 7" workers of 7 x 7 global-route cells, 4.0 um here, each loaded with 2 um of surroundings on every side)
+# rips up every wire three times before it turns to the violations alone. On window W1 of chain-8's global route
+# (runs/route-windows-3.rst, 4 threads), workers of 14 cells and the third rip-up left out took the window to 0
+# violations in 173 CPU minutes against the router's own 197 (its first two steps 90 against 122, leaving 1,541 and
+# 465 violations against 2,270 and 428), with a peak of 4.0 GB against 4.4 GB in the ordinary steps and 5.7 GB in
+# one step on the last 3 violations; workers of 21 cells cost as much as 14 over two steps with a higher peak. The
+# router's own Tcl command calls -single_step_dr an option for developing its algorithm, not a user option; the
+# trial ran it to a clean route and a written database. Each step is "size offset maze_end_iter drc_cost marker_cost
+# fixed_shape_cost marker_decay ripup_mode follow_guide" (ripup_mode 0 rips up around violations, 1 everything in a
+# worker with violations; sizes and offsets in global-route cells): two rip-ups of everything, then rounds of seven
+# steps around the violations with growing costs, as in the router's own schedule, each round closed by a step of
+# small workers that rip up everything near what is left. A worker with no violation is skipped after the first
+# step.
+set shape_cost 8
+set marker_cost 32
+set steps [list \
+    [list 14 0 3 $shape_cost 0 $shape_cost 0.95 1 1] \
+    [list 14 -4 3 $shape_cost $shape_cost $shape_cost 0.95 1 1]]
+# maze_end_iter, drc_cost, marker_cost and fixed_shape_cost as multiples of the router's costs, marker decay
+foreach round {
+    {8 1 1 2 0.95} {8 2 1 4 0.95} {8 4 1 10 0.95} {8 8 2 50 0.95}
+    {16 16 4 100 0.99} {32 32 8 100 0.999} {64 64 16 100 0.999}
+} {
+    lassign $round maze drc marker fixed decay
+    foreach offset {0 -2 -4 -6 -8 -10 -12} {
+        lappend steps [list 14 $offset $maze [expr {$drc * $shape_cost}] [expr {$marker * $marker_cost}] \
+                           [expr {$fixed * $shape_cost}] $decay 0 0]
+    }
+    lappend steps [list 3 -1 8 $shape_cost $marker_cost [expr {$fixed * $shape_cost}] $decay 1 0]
 }
-puts "cpf route: detailed route up to iteration $end_iter"
-# Markers are written after every iteration, iteration 0 too (the router's debug switch 'report'; its
-# -drc_report_iter_step skips iteration 0), as reports/route_drc.rpt-N.rpt, so that where and on which rule the
-# first iterations leave them can be read while the router goes on. The route runs in one piece: a router started
-# again on a partly routed database stops on DRT-1231 at pins that cross a worker's edge on nets with markers,
-# and its first iterations cost as much there as on an unrouted one (runs/route-windows-1.rst), so the database
-# of each iteration (the router's debug switch 'snapshot', used in run route-13) is not written.
+# CPF_DROUTE_END_ITER, the last step to run counted from 0, bounds them for a trial pass, and leaves the
+# violations that the later steps would mend; the flow runs them all.
+set end_iter [expr {[llength $steps] - 1}]
+if {[info exists ::env(CPF_DROUTE_END_ITER)]} {
+    set end_iter [expr {min($::env(CPF_DROUTE_END_ITER), $end_iter)}]
+}
+puts "cpf route: detailed route, steps 0 to $end_iter of [llength $steps]"
+# Markers are written after every step (the router's debug switch 'report'), as reports/route_drc.rpt-N.rpt,
+# so that where and on which rule the first steps leave them can be read while the router goes on. The route
+# runs in one piece: a router started again on a partly routed database stops on DRT-1231 at pins that cross a
+# worker's edge on nets with markers, and its first iterations cost as much there as on an unrouted one
+# (runs/route-windows-1.rst).
 set_debug_level DRT report 1
-detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter $end_iter -verbose 1
+detailed_route -output_drc [file join $report_dir route_drc.rpt] -single_step_dr -verbose 1
+for {set step 0} {$step <= $end_iter} {incr step} {
+    set start [clock seconds]
+    drt::detailed_route_step_drt {*}[lindex $steps $step]
+    set violations [drt::detailed_route_num_drvs]
+    puts "cpf route: step $step ([lindex $steps $step]): $violations violations,\
+          [expr {[clock seconds] - $start}] s at [clock format [clock seconds] -format %H:%M:%S]"
+    if {$violations == 0} break
+}
+drt::step_end
 set_thread_count 8
 
 # fill

@@ -3,7 +3,7 @@
 # the layer adjustments of the flow's global route (or CPF_TRIAL_ADJ, "M2 M3 M4-M7"), and the detailed router runs
 # on it, writing its markers after every iteration (route_drc.rpt-N.rpt).
 # Environment: CPF_TRIAL_DB (database), CPF_TRIAL_WIN ("x1 y1 x2 y2" in um), CPF_TRIAL_OUT (folder),
-# CPF_TRIAL_THREADS, CPF_TRIAL_END_ITER, CPF_TRIAL_TOP (top signal layer, M7 unless given), CPF_TRIAL_VARIANT
+# CPF_TRIAL_THREADS, CPF_TRIAL_END_ITER, CPF_TRIAL_STEPS (the router's iterations given one by one, see below), CPF_TRIAL_TOP (top signal layer, M7 unless given), CPF_TRIAL_VARIANT
 # (base; nom3: no M3 straps in the window; resume: the database is a routed window of an earlier trial, which the
 # router takes up again, after removing the wires named by CPF_TRIAL_UNROUTE or CPF_TRIAL_UNROUTE_RPT, with
 # CPF_TRIAL_DR_ARGS added to its command; twostep: iteration 0 alone, then the router again in the same session).
@@ -160,6 +160,23 @@ if {$variant eq "twostep"} {
     detailed_route -output_drc [file join $out route_drc0.rpt] -droute_end_iter 0 -verbose 1
     puts "trial: first step [expr {[clock seconds] - $t0}] s"
 }
-detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $end_iter -verbose 1
+if {[info exists ::env(CPF_TRIAL_STEPS)]} {
+    # CPF_TRIAL_STEPS: the router's iterations one at a time (its -single_step_dr mode), each given as
+    # "size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide"
+    # (ripup_mode 0 DRC, 1 ALL, 2 NEARDRC; sizes and offsets in global-route cells), separated by ';'.
+    # The router's own first three iterations are "7 0 3 8 0 8 0.95 1 1", "7 -2 3 8 8 8 0.95 1 1" and
+    # "7 -5 3 8 8 8 0.95 1 1".
+    detailed_route -output_drc [file join $out route_drc.rpt] -single_step_dr -verbose 1
+    set n 0
+    foreach step [split $::env(CPF_TRIAL_STEPS) ";"] {
+        set t1 [clock seconds]
+        drt::detailed_route_step_drt {*}[string trim $step]
+        puts "trial: step $n ($step): [drt::detailed_route_num_drvs] violations in [expr {[clock seconds] - $t1}] s"
+        incr n
+    }
+    drt::step_end
+} else {
+    detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $end_iter -verbose 1
+}
 puts "trial: detailed route [expr {[clock seconds] - $t0}] s"
 write_db [file join $out route.odb]

@@ -92,8 +92,20 @@ $(FLOW_DIR)/repair.odb: $(call stage_force,repair) | $(FLOW_DIR)/cts.odb
 	cd $(FLOW_DIR) && $(OPENROAD) -log logs/repair.log -python $(PROJECT_ROOT)/flow/eco.py --stage repair
 	$(call stamp_done,repair)
 
-$(eval $(call stage_key,grt,repair,flow/grt.tcl $(STAGE_INPUTS)))
-$(eval $(call stage,grt,$(FLOW_DIR)/repair.odb))
+# The global-route stage runs three sessions: the global route (flow/grt_route.tcl), the clock balance on its
+# parasitics (flow/grt_balance.py, a Python session like the repair stage), and the repairs (flow/grt.tcl), which
+# reads the SDC once the global-route parasitics are in, so that its port budgets count from a register at the
+# mean arrival of the balanced tree.
+GRT_FILES := flow/grt_route.tcl flow/grt_balance.py flow/grt.tcl flow/grt_layers.tcl scripts/clock_balance.py \
+	scripts/clock_report.py
+$(eval $(call stage_key,grt,repair,$(GRT_FILES) $(STAGE_INPUTS)))
+$(FLOW_DIR)/grt.odb: $(call stage_force,grt) | $(FLOW_DIR)/repair.odb
+	$(call stamp_start,grt)
+	mkdir -p $(FLOW_DIR)/logs
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/grt_route.log $(PROJECT_ROOT)/flow/grt_route.tcl
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/grt_balance.log -python $(PROJECT_ROOT)/flow/grt_balance.py
+	cd $(FLOW_DIR) && $(OPENROAD) -log logs/grt.log $(PROJECT_ROOT)/flow/grt.tcl
+	$(call stamp_done,grt)
 $(eval $(call stage_key,route,grt,--setting 'CPF_DROUTE_END_ITER=$(CPF_DROUTE_END_ITER)' flow/route.tcl \
 	$(STAGE_INPUTS)))
 $(eval $(call stage,route,$(FLOW_DIR)/grt.odb))

@@ -897,6 +897,42 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 75,686 after iteration 0
      - not recorded
+   * - route-windows-3
+     - scratch trials (``runs/route_window_trial.tcl``) on window W1 of
+       chain-8's global-route database, 4 threads each beside grt-8
+     - the router's own schedule: 2,270, 428, 355, 9 and 0 violations
+       after its iterations, 197 CPU min; workers of 14 global-route cells,
+       two full rip-ups and then steps around violations: 1,541, 465, 59,
+       3, 3 and 0, 173 CPU min (the first two steps 90 against 122 CPU
+       min), peak 4.0 GB against 4.4 GB in the ordinary steps and 5.7 GB in
+       one step on the last 3; workers of 21 cells as costly as 14
+       (runs/route-windows-3.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - W1: 0 after both schedules
+     - n/a
+   * - grt-8
+     - 0976cde with the global-route stage in three sessions (route,
+       clock balance on global-route parasitics, two repair rounds with
+       the unchanged cells held in legalisation) on chain-8's repair
+       database; 2 h 05 min beside route-15 and the trials
+     - port registers -27.0 to +68.7 ps from the mean at SS before the
+       balance (89 outside 42 ps), -31.0 to +37.9 ps after the stage
+       (none outside; FF -20.6 to +29.7 ps); before the repairs -157.0 ps;
+       after setup repair round 1 -24.7 ps, after its hold repair,
+       legalisation and incremental route -27.3 ps (chain-8: -15.1 ps to
+       -103.6 ps); end of stage -28.1 ps on the R1 arbitration chain
+       (runs/grt-8.rst)
+     - -28.1
+     - -270.8
+     - 40
+     - +5.0 ps, 0 endpoints
+     - n/a
+     - n/a
+     - 27,001, 56%
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -396,8 +396,15 @@ run that covers it, or says that it is still open.
        -37.1 to +31.0 ps on the placement estimate (run clock-grt-1): whole
        gate groups behind a few detoured clock nets, since the global router
        routes clock nets that reach register pins on the signal layers. The
-       balance runs on the placement estimate only; a balance on
-       global-route parasitics is the fix named there, not yet written.
+       global-route stage now balances the clock again on its own
+       parasitics ahead of its repairs (delay cells out of late groups, a
+       late group with none left moved one level up the tree, delay into
+       early groups), reads the SDC after them, and holds unchanged cells in
+       place when it legalises after its repairs. Run grt-8: every port
+       register within the window after the stage (-31.0 to +37.9 ps at
+       SS, -20.6 to +29.7 ps at FF), setup -28.1 ps (TNS -270.8 ps, 40
+       endpoints) on the R1 arbitration chain into R1 element 0's queue
+       slot 1, hold +5.0 ps. Setup is still missed.
    * - FP-2
      - One-cycle crossings of the middle band carried about 400 ps of
        repeaters from a link's stage-1 side to its stage-2 buffer (cts-7).
@@ -466,9 +473,19 @@ run that covers it, or says that it is still open.
        them peaked at 41.8 GB instead of 47.8 GB (run route-14, scratch).
        The grid now has one V1 cut every 0.54 um, and legalisation keeps a
        free site beside every cell (16% fewer violations after the first
-       iteration on a window). Chain-8 takes both through the whole flow.
+       iteration on a window). Chain-8 takes both through the whole flow
+       (first iteration 75,686 violations, peak 43.3 GB). The route stage
+       now runs the router one step at a time on workers of 14 global-route
+       cells, which load less around what they route, with two full
+       rip-ups instead of three: on a window it reached a clean route in
+       12% less CPU than the router's own schedule (route-windows-3), and
+       on chain-8's whole database its first step left 54,754 violations
+       with a router peak of 24.9 GB, under the 42 GB aimed at, in 21 h
+       14 min of CPU (route-15, scratch). No route of the whole design has
+       completed yet.
      - Open (route-8, route-10, route-11, route-12, route-13, route-14,
-       route-windows-1, route-windows-2, chain-8).
+       route-windows-1, route-windows-2, route-windows-3, chain-8,
+       route-15).
    * - FP-6
      - The ECO stage gives no global route to the nets that its own repairs
        create, so it was left out of signoff-2.

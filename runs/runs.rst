@@ -933,6 +933,23 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - n/a
      - 27,001, 56%
+   * - route-15
+     - scratch run of ``flow/route.tcl`` at commit 386dd17 (the router one
+       step at a time on workers of 14 global-route cells, 14 threads) on
+       chain-8's global-route database (the one that route stage of
+       chain-8 used), beside grt-8 and the window trials
+     - step 0 (full rip-up, size 14): 1 h 54 min 34 s, 21 h 14 min of CPU
+       (chain-8's iteration 0: 1 h 43 min 37 s, 23 h 24 min), 54,754
+       violations (75,686), the router's peak 24,872.05 MB (43,304.70 MB);
+       14,823 of them M2 end-of-line keep-out, 4,999 M2 rechecks, 3,776 M3
+       rechecks, 3,770 M1 spacing. Step 1 was still running when the session ended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54,754 after step 0
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -55,12 +55,22 @@ against 47.8 GB in route-13). Chain-8 ran the current flow from an empty
 build folder with both changes: pin access 1 min 9 s instead of 6 min 48 s,
 and a first iteration of 1 h 44 min with 75,686 violations and a router
 peak of 43.3 GB (route-13: 79,572 and 47.8 GB), still above 42 GB. Its global
-route ended at -103.6 ps of setup (113 endpoints): the legalisation with
-padding after the hold repair lengthened the hold buffers' wires on cluster
-inputs into request-ingress entries clocked early. A trial balance on
-global-route parasitics (runs/clock-grt-1.rst) brings every port register
-within the 42 ps window at SS and FF, but belongs ahead of that stage's
-repairs; it is not yet in the flow.
+route ended at -103.6 ps of setup (113 endpoints): its setup repair had
+reached -15.1 ps, and the legalisation after the hold repair, free to move
+every cell, and the incremental route lost the rest.
+The global-route stage now balances the clock again on its own parasitics
+(delay cells taken out or added, late groups moved one level up the tree),
+reads the SDC after those parasitics, and repairs in two rounds whose
+legalisation holds every unchanged cell in place. On chain-8's repair
+database (run grt-8, commit d395b45's stage) every port register lies within
+the window after the stage (-31.0 to +37.9 ps at SS, -20.6 to +29.7 ps at
+FF, against 89 outside before its balance), and setup ends at -28.1 ps (TNS
+-270.8 ps, 40 endpoints) on the R1 arbitration chain, with hold met
+(+5.0 ps). The route stage now runs the router one step at a time on workers
+of 14 global-route cells, with two full rip-ups instead of three: on a
+window of chain-8 it reached a clean route in 12% less CPU time than the
+router's own schedule (route-windows-3). No run of the whole design has
+completed a route with it yet.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -77,7 +87,10 @@ of the current RTL and flow are from the chain of runs place-11 to grt-4
 (commit 58fb23e), its global-route stage again with the setup and hold
 repair (run grt-5, commit 4e1226b), and the tree, repair and global-route
 stages of the current flow on place-11's database (runs cts-11, repair-7 and
-grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
+grt-6, commit c771484), and the current global-route stage on chain-8's
+repair database (run grt-8, commit d395b45) with the current route stage's
+first step on chain-8's global route (run route-15, commit 386dd17). They are
+the flow's own estimates, not sign-off's.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -88,12 +101,12 @@ grt-6, commit c771484). They are the flow's own estimates, not sign-off's.
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
 | BIST on the final netlist | passes | passed on the RTL, the synthesized and the routed netlist before the clock-gating change; passes on the current RTL | run signoff-2, check gatesim; `+test=bist` |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path of the current flow -36.5 ps (TNS -268 ps, 54 endpoints) | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6 |
-| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage of the current flow | run signoff-2; runs repair-6, grt-6 |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path -36.5 ps (TNS -268 ps, 54 endpoints); with the current global-route stage -28.1 ps (TNS -270.8 ps, 40 endpoints) on global-route parasitics | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6; grt-8 |
+| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage (grt-6), +5.0 ps (0 endpoints) with the current one (grt-8) | run signoff-2; runs repair-6, grt-6, grt-8 |
 | global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 79,368 and 29,368 there before the fillers moved (route-11); 79,606 after the first iteration without the grid's V1 arrays (route-14); no complete route yet. A window of 4% of the die reaches 1 after four iterations, and 408 after two with one free site beside every cell (445 without) | runs route-11, route-12, route-13, route-14, route-windows-1, route-windows-2 |
-| detailed router's memory | under 42 GB at a fixed thread count | 41.8 GB in the first iteration on 14 threads with the grid's V1 arrays taken out of chain-7's database (route-14, a scratch run, not the flow); 47.8 GB in the first iteration on 14 threads (route-13) and 47.7 GB on 8 (route-12) by the router's own count, 48.3 GB in RAM with up to 8.7 GB in swap on the machine; 44.3 GB in the first iteration and 46.2 GB in the second with the fillers placed before the route (route-11, 8 threads) | runs route-14, route-13, route-12, route-11 |
-| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL) | run signoff-2, check clocks |
+| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 75,686 after the first iteration of chain-8; 54,754 after the first step of the route stage's schedule on chain-8's database (route-15, scratch); no complete route yet. A window of 4% of the die reaches 0 with the router's own schedule and with the route stage's (route-windows-3) | runs route-12, route-13, chain-8, route-15, route-windows-1, route-windows-2, route-windows-3 |
+| detailed router's memory | under 42 GB at a fixed thread count | 24.9 GB in the first step of the route stage's schedule on 14 threads (route-15, scratch, chain-8's database; chain-8's first iteration with the router's own schedule: 43.3 GB); 41.8 GB in the first iteration with the grid's V1 arrays taken out of chain-7's database (route-14); 47.8 GB in route-13 (14 threads) and 47.7 GB in route-12 (8 threads) | runs route-15, chain-8, route-14, route-13, route-12 |
+| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL). Current RTL at global route, on global-route parasitics: -31.0 to +37.9 ps at SS and -20.6 to +29.7 ps at FF, none outside (project's clock check in a scratch copy with those parasitics; chain-7 before the global-route balance: -42.4 to +67.8 ps, 119 outside) | run signoff-2, check clocks; runs grt-8, clock-grt-1 |
 | clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
 | cluster, coprocessor and APB port delays | 458, 333 and 5,000 ps | in the SDC, from the mean clock arrival | `constraints/cpf_func.sdc` |
@@ -117,15 +130,15 @@ Closed:
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
-- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4). About 96 ps of that was clock: the ungated flags sat on the tree builder's register tree and the gated slots on its gate tree, which part at the clock port, so OCV got no common path back. The global-route stage's setup repair now takes the chain to -38.1 ps (TNS -1,590 ps, 177 endpoints, grt-5), and with the tree stage that hangs the ungated registers on the gates' tree (cts-common-1) the current flow gives -36.5 ps, TNS -268 ps, 54 endpoints (grt-6). What remained in grt-5 is mostly the cluster inputs into the request ingress entries (-38.1 ps) and their pin-enabled gates (-36.7 ps), the tight path that DR-20 and DR-27 foresaw. In chain-7's global-route reports the worst path (-36.5 ps) runs from a cluster 5 input into a request-ingress entry flop that is clocked 54 ps before the mean arrival at SS, while at FF the worst hold path ends at an entry flop of the same unit that is clocked 68.5 ps after it. The hold repair put three to eight hold buffers on each input in the reported paths, up to 250 ps at SS. Both offsets exceed the 42 ps port window, so the next fix is in the tree: the port registers must follow the mean arrival at both corners. The project's clock check on chain-7's global-route database (runs/clock-grt-1.rst) puts all 11,304 port registers within -37.1 to +31.0 ps of the mean at SS on placement parasitics, but -42.4 to +67.8 ps (119 outside the window) on global-route parasitics, with 130.5 ps of clock slew. The outliers are whole gate groups behind a few detoured clock nets (request ingress 2 and 5, R1 element 1's queue slots): the global router puts clock nets that reach register pins on the signal layers, M2 to M7, and a few of them take twice the placement estimate's capacitance, while over all clock nets the difference is 5 to 9%. The balance of the repair stage sees only the placement estimate, and had added delay to one of the late groups. The fix named there, a second balance on global-route parasitics in the global-route stage that can also take delay back out, is not yet written
+- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4), about 96 ps of it clock between the tree builder's register tree and its gate tree; with the ungated registers on the gates' tree (cts-common-1) and the global-route stage's setup repair the flow gave -36.5 ps, 54 endpoints (grt-6). The global router puts clock nets that reach register pins on the signal layers, and a few of them take detours, so whole gate groups moved out of the port window on global-route parasitics (-42.4 to +67.8 ps at SS on chain-7, runs/clock-grt-1.rst). The global-route stage now balances the clock again on those parasitics ahead of its repairs, taking delay cells out of late groups, moving a late group with none left one level up the tree, and adding delay to early ones, and its legalisation holds unchanged cells in place: grt-8 ends with every port register in the window at SS and FF and at -28.1 ps (TNS -270.8 ps, 40 endpoints), all on the R1 arbitration chain, from request ingress 3's tag allocation to R1 element 0's queue slot 1, whose registers are clocked early (427.6 ps at the early derate against 519.8 ps at the launch). The balance's rounds do not settle monotonically (0, 170 and 0 port registers outside the window after its three rounds), and 11 clock drivers keep a sink over 52 ps of slew at SS whatever their size, since the slew comes from a detoured wire
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min Two further window trials (route-windows-3) tried larger workers: at 14 global-route cells a worker loads 2.25 times the area that it routes instead of four times, and with two full rip-ups instead of the router's three a window reached a clean route in 173 CPU min against 197 (the first two steps 25% cheaper); 21 cells was no better than 14. The route stage now runs this schedule through the router's single-step mode, which its own Tcl calls an option for algorithm development. On chain-8's whole database its first step left 54,754 violations (chain-8's first iteration: 75,686) in 1 h 55 min and 21 h 14 min of CPU, with a router peak of 24.9 GB against 43.3 GB (route-15, scratch, beside grt-8). Its second step was running when the session ended, so the count after it is not known
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect. `make cts-guards-bad` sees the stage stop on five small placed designs, on a RAM off the tree's leaves, on a clock without a register tree root, and on a clock walk that finds no gate net, no ungated register or fewer RAM buffers than RAMs. The check for a buffer on a RAM's clock after `insert_buffer` has no failing case. The target took 2 min 14 s at commit f85b38b, so `make signoff` leaves it out and it is run by hand
-- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). On a slower machine the same stages took 3 h 18 min to the global route and 8 min for pin access (chain-7, route-12), so the stage times are a property of the machine as much as of the flow. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster. On 14 threads the first iteration takes 1 h 59 min on the slower machine (route-13), and a complete route about four such iterations, so the route alone is longer than the 6 h 30 min
+- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). On a slower machine the same stages took 3 h 18 min to the global route and 8 min for pin access (chain-7, route-12), so the stage times are a property of the machine as much as of the flow. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster. On 14 threads the first iteration takes 1 h 59 min on the slower machine (route-13), and a complete route about four such iterations, so the route alone is longer than the 6 h 30 min. The global-route stage of the current flow takes 2 h 05 min (grt-8: the global route 12 min, the clock balance 12 min, two repair rounds 65 and 36 min). On a window the route stage's new schedule needs 12% less CPU to a clean route than the router's own (route-windows-3), so a complete route of the whole design is still estimated at about six hours on 14 threads
 - one mutant survives (29 of 30 and 20 of 20 at commit 84e6997): request ingress 2's `any_held` without its reset. No stimulus that the interface allows shows it, because a core reset of two cycles or more clears the flag at its second edge, and what the flag does in the second reset cycle is cleared by the reset or written only into a tag RAM word that is rewritten before any read that reaches an output. Only a one-cycle `rst_n` pulse shows it. The specification's Verification gives the argument and a bounded model check of one cluster's slice against the mutated copy (`make ingress-reset-proof`: no difference in 16 steps, eight cycles from power-up, 24 min 37 s at commit fa2f0ed; `make ingress-reset-proof-bad` finds the difference when a one-cycle reset is allowed). The check is bounded, and an unbounded `pdr` run was undecided after 27 min, so the argument carries the later cycles
 
 ## Using it
@@ -144,7 +157,7 @@ is needed only for `make model`.
 | `make gate-checks-bad` | the clock-gate assertions on two broken copies of the RTL, which must fail |
 | `make ingress-reset-proof`, `make ingress-reset-proof-bad` | the surviving mutant against request ingress 2 as written, by bounded model checking (SymbiYosys with ABC) under resets of two cycles or more (about 25 min), and its failing case with a one-cycle reset allowed |
 | `make model` | the cycle model's table and both Murphi models (outside CI, a few minutes) |
-| `make synth floorplan pdn scan gpl place cts repair grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages in that order, each saving a database under `build/flow/`, and the KLayout stream. The repair stage (clock balance and hold repair) runs on the tree's database, and the global route after it routes every net once. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's iterations and `FINAL_FROM=route` takes the final database from the route without the ECO; they are for trial passes only, and nothing in the Makefile or CI sets them |
+| `make synth floorplan pdn scan gpl place cts repair grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages in that order, each saving a database under `build/flow/`, and the KLayout stream. The repair stage (clock balance and hold repair) runs on the tree's database, and the global-route stage after it routes every net once, balances the clock on its parasitics and repairs, in three OpenROAD sessions. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's steps and `FINAL_FROM=route` takes the final database from the route without the ECO; they are for trial passes only, and nothing in the Makefile or CI sets them |
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `make check-floorplan-bad` | holds the placed design and the flow settings to the floorplan and scan targets, and shows the check failing on bad cases |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run signoff/cpf.toml --record` in full and beside it the project's own checks (scan shift, four-state reset, SLVT share, clock skew and port registers, M7 bands and layers, bump map, the gate assertions' failing cases), each with its failing case, then the hand-off views, opened as the chip would open them (`views-check`); logs in `build/signoff/` |

@@ -129,7 +129,17 @@ Readings
   after them (-31.0 to +37.9 ps and -20.6 to +29.7 ps); the move up the
   tree is what takes the late groups in.
 - Setup is still missed by 28.1 ps at global route, on the R1 arbitration
-  chain.
+  chain. A reading of the gate groups on grt-8's ``grt.odb`` (SS, late
+  arrivals, global-route parasitics; scratch script) puts the capture group
+  of the worst path, R1 element 0's queue slot 1, at -13.9 ps from the mean,
+  and the earliest groups at -16.5 to -17.7 ps (request ingress 7's entries
+  4 and 7, four tag groups of tag table 2), all beyond the balance's 12 ps
+  limit and without a delay cell from it. The balance stopped after its
+  third round while it was still changing cells; whether these groups lay
+  inside the limit at that round's reading or moved after it (the slew
+  step, the repairs' legalisation) was not read. The latest group is request ingress 7's age gate at
+  +37.0 ps. More rounds with a smaller correction each, ending on a round
+  that only adds delay to early groups, are the next change to try.
 
 The project's clock check (``scripts/clock_report.py``, in a scratch copy
 that estimates global-route parasitics in place of the placement estimate,

@@ -942,7 +942,7 @@ area without the RAMs' share, as report_design_area gives it.
        (chain-8's iteration 0: 1 h 43 min 37 s, 23 h 24 min), 54,754
        violations (75,686), the router's peak 24,872.05 MB (43,304.70 MB);
        14,823 of them M2 end-of-line keep-out, 4,999 M2 rechecks, 3,776 M3
-       rechecks, 3,770 M1 spacing. Step 1 was still running when the session ended
+       rechecks, 3,770 M1 spacing. Step 1 (the second full rip-up): 44,601 at 40% after 1 h 16 min, at most 25.2 GB held by OpenROAD on the machine; the run was stopped there for this record, with no database written
      - n/a
      - n/a
      - n/a

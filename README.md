@@ -69,8 +69,11 @@ FF, against 89 outside before its balance), and setup ends at -28.1 ps (TNS
 (+5.0 ps). The route stage now runs the router one step at a time on workers
 of 14 global-route cells, with two full rip-ups instead of three: on a
 window of chain-8 it reached a clean route in 12% less CPU time than the
-router's own schedule (route-windows-3). No run of the whole design has
-completed a route with it yet.
+router's own schedule (route-windows-3). On chain-8's whole database its
+first step left 54,754 violations with a router peak of 24.9 GB (route-15,
+scratch), and its second step stood at 44,601 at 40% after 1 h 16 min when
+the run was stopped for this record. No run of the whole design has
+completed a route yet.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -132,7 +135,7 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command has a check for it):
 - setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4), about 96 ps of it clock between the tree builder's register tree and its gate tree; with the ungated registers on the gates' tree (cts-common-1) and the global-route stage's setup repair the flow gave -36.5 ps, 54 endpoints (grt-6). The global router puts clock nets that reach register pins on the signal layers, and a few of them take detours, so whole gate groups moved out of the port window on global-route parasitics (-42.4 to +67.8 ps at SS on chain-7, runs/clock-grt-1.rst). The global-route stage now balances the clock again on those parasitics ahead of its repairs, taking delay cells out of late groups, moving a late group with none left one level up the tree, and adding delay to early ones, and its legalisation holds unchanged cells in place: grt-8 ends with every port register in the window at SS and FF and at -28.1 ps (TNS -270.8 ps, 40 endpoints), all on the R1 arbitration chain, from request ingress 3's tag allocation to R1 element 0's queue slot 1, whose registers are clocked early (427.6 ps at the early derate against 519.8 ps at the launch). The balance's rounds do not settle monotonically (0, 170 and 0 port registers outside the window after its three rounds), and 11 clock drivers keep a sink over 52 ps of slew at SS whatever their size, since the slew comes from a detoured wire
 - hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min Two further window trials (route-windows-3) tried larger workers: at 14 global-route cells a worker loads 2.25 times the area that it routes instead of four times, and with two full rip-ups instead of the router's three a window reached a clean route in 173 CPU min against 197 (the first two steps 25% cheaper); 21 cells was no better than 14. The route stage now runs this schedule through the router's single-step mode, which its own Tcl calls an option for algorithm development. On chain-8's whole database its first step left 54,754 violations (chain-8's first iteration: 75,686) in 1 h 55 min and 21 h 14 min of CPU, with a router peak of 24.9 GB against 43.3 GB (route-15, scratch, beside grt-8). Its second step was running when the session ended, so the count after it is not known
+- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min Two further window trials (route-windows-3) tried larger workers: at 14 global-route cells a worker loads 2.25 times the area that it routes instead of four times, and with two full rip-ups instead of the router's three a window reached a clean route in 173 CPU min against 197 (the first two steps 25% cheaper); 21 cells was no better than 14. The route stage now runs this schedule through the router's single-step mode, which its own Tcl calls an option for algorithm development. On chain-8's whole database its first step left 54,754 violations (chain-8's first iteration: 75,686) in 1 h 55 min and 21 h 14 min of CPU, with a router peak of 24.9 GB against 43.3 GB (route-15, scratch, beside grt-8); its second step stood at 44,601 violations at 40% after 1 h 16 min, with at most 25.2 GB held by OpenROAD on the machine, when the run was stopped for this record, so the count after it is not known
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative

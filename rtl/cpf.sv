@@ -420,7 +420,7 @@ module cpf (
       .allocate_valid    (allocate_valid[i]),
       .allocate_tag      (allocate_tag[i]),
       .allocate_fields   (allocate_fields[i]),
-      .bist_active       (bist_active),
+      .bist_busy         (bist_busy),
       .empty             (request_empty[i]),
       .error_valid       (error_valid[i]),
       .error_type        (error_type[i]),

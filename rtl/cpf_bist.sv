@@ -155,8 +155,12 @@ module cpf_bist (
     end
   end
 
+  // busy covers the pending start and the march; the tag RAM ports pass to
+  // the BIST only during the march, so a request checked in the first
+  // pending cycle still writes its word, and lookups go on while a start is
+  // decided.
   assign busy = march_busy | pending;
-  assign active = busy;
+  assign active = march_busy;
   assign pass = {8{done}} & ~fail;
 
 endmodule

@@ -30,7 +30,7 @@ module cpf_request_ingress #(
   output logic [6:0]         allocate_tag,
   output logic [17:0]        allocate_fields,
 
-  input  logic               bist_active,
+  input  logic               bist_busy,
   output logic               empty,
 
   output logic               error_valid,
@@ -106,7 +106,7 @@ module cpf_request_ingress #(
     if (reset) begin
       bist_hold <= 1'b0;
     end else begin
-      bist_hold <= bist_active;
+      bist_hold <= bist_busy;
     end
   end
 

@@ -116,8 +116,9 @@ module cpf_tag_table #(
   end
 
   // A registered copy of the reset opens the gates below, because the reset
-  // itself arrives too late for a gate's enable. The reset lasts at least two
-  // cycles, so the gated bits are cleared at the end of its second cycle.
+  // itself arrives too late for a gate's enable. The reset synchronizer makes
+  // every reset last at least two cycles, so the gated bits are cleared at
+  // the end of its second cycle.
   logic reset_registered;
 
   always_ff @(posedge clk) begin

@@ -238,8 +238,8 @@ core out of reset:
 5. If refused (bit 2) is set instead, traffic was still in the fabric, and the
    start can be repeated from step 1.
 
-A run takes a little over 768 ``clk`` cycles. The interface document (sections
-Registers and BIST) gives the start conditions, the held requests and the use
+The interface document (sections Registers and BIST) gives the run length,
+the start conditions, the held requests and the use
 of INJECT to make a RAM fail on purpose. Run signoff-2 passed the BIST on the
 final netlist in gate simulation.
 

@@ -29,7 +29,9 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.2 GHz (0.83334 ns) in func, 100 MHz in shift
+     - core clock, 1.2 GHz (0.83334 ns) in func, 100 MHz in shift. In func,
+       ``clk`` may run at any rate from 100 MHz to 1.2 GHz, and the bounds
+       given in ``pclk`` cycles hold at 1.2 GHz.
    * - ``rst_n``
      - in
      - 1
@@ -341,7 +343,12 @@ cycle 0, the first cycle out of reset, starts at edge 1, and flits and credit
 pulses on the pins in cycle 0 are taken normally. ``rst_n`` must stay low for
 at least two ``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles
 with both clocks running, so that the ``pclk`` side has dropped any request
-before the core side of the handshake leaves reset.
+before the core side of the handshake leaves reset. A pulse of the minimum
+length can be sampled low at one edge only. The core is then in reset for two
+cycles all the same, and cycle 0 starts at edge 2 of the release. ``presetn``
+acts on the APB slave at the same ``pclk`` edges as ``rst_n`` on the core: an
+access that completes at edge 1 completes normally, and from edge 2 the slave
+is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +443,9 @@ A stamp counter ticks once every 2^k cycles, with k = ``CONTROL.TIMER_SHIFT``
 scanner visits each tag of a cluster at least once in any 2,176 cycles, and
 sets a tag's timeout bit and logs TIMEOUT when the tag is outstanding, not yet
 timed out, and 128 or more ticks old. While ``TIMER_SHIFT`` is unchanged, the
-timeout bit of a request is set no earlier than 127 × 2^k + 1 cycles and no
-later than 128 × 2^k + 2,176 cycles after its check cycle (at k = 5, between
+scanner decides a request's timeout, and finds TIMEOUT, no earlier than
+127 × 2^k + 1 cycles and no later than 128 × 2^k + 2,176 cycles after its
+check cycle (at k = 5, between
 4,065 and 6,272 cycles). TIMEOUT is logged once per allocation. The tag stays
 outstanding until its response arrives.
 
@@ -525,7 +533,9 @@ within eight ``pclk`` cycles of its first access-phase cycle, including the
 wait for the previous handshake to return to idle. The master must wait for
 ``apb_pready`` rather than count. A write takes effect in the core at some
 cycle between the start of its access phase and its completion, and a read
-returns the values of one core cycle in that interval.
+returns the values of one core cycle in that interval. ``pclk`` may stop
+between accesses, after ``apb_pready``, and ``apb_irq`` then holds its value
+until ``pclk`` runs again.
 
 Error log
 ---------
@@ -613,13 +623,18 @@ bits     field
 The error sources are the 8 request ingresses, the 8 tag tables, the 8
 response ingresses and the 8 egresses. Each has one pending record register,
 and the log takes one pending record per cycle, round robin over the sources.
+A pending register takes a new record in the cycle in which the log takes the
+old one, so records that one source finds in consecutive cycles are all kept
+while no other source has a record pending.
 Records from one source enter the log in the order they were found. Order
 between sources is free. A record is lost, and adds one to the overflow count
 (which saturates at 255), in these cases:
 
 * it is found while its source's pending register is full,
 * it is the second record found by one request ingress in one cycle (a check
-  drop and an overrun together), and which of the two is kept is free,
+  drop and an overrun together), and which of the two is kept is free. A
+  request overrun is found in the cycle after its flit is on the pins, so it
+  meets a check drop in one cycle only when a held request is checked then,
 * the log takes it in a cycle that starts with 8 records held, even if a pop
   happens in that cycle.
 
@@ -651,13 +666,14 @@ held back. The start is decided two cycles after the start cycle. It is
 accepted when no tag was outstanding and all request and response ingress
 buffers were empty in the cycle after the start cycle, and then the march
 begins and done and refused are
-cleared. Otherwise refused is set, busy returns to 0, and done and the pass
-bits keep their values. A start while busy is ignored. A run takes a little
-over 768 core cycles, counting the two cycles before the decision. Clusters may keep
+cleared. After an accepted start, busy reads 1 from the first to the 778th
+cycle after the start cycle, and done from the 779th. Otherwise refused reads
+1 and busy 0 from the third cycle after the start cycle, and done and the pass
+bits keep their values. A start while busy is ignored. Clusters may keep
 sending on the credits they hold. Their requests are held unchecked until the
 BIST ends, or until a refused start ends, and are then checked one per cycle
-in arrival order, with the usual outcomes. Responses wait in the fabric until
-the BIST ends.
+in arrival order, with the usual outcomes. Responses wait in the fabric while
+the march runs.
 
 Order
 -----

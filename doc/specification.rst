@@ -29,7 +29,9 @@ second. The core clock is twice that rate, rounded up to 1.2 GHz.
 
 Each port carries at most one flit per cycle each way. The sustained workload
 (uniform random destinations, full offered load) must deliver 0.85 flits per
-port per cycle in both directions. At 1.2 GHz and 8 ports that is 8.16e9
+port per cycle in both directions. In this workload each coprocessor announces
+3 to 15 entries, frees one in the cycle after each flit, and answers each
+request within 4 cycles. At 1.2 GHz and 8 ports that is 8.16e9
 operations per second, or 13.7 per minimum-size packet, which covers the 12
 coprocessor operations a packet needs. Twelve operations alone would need
 0.744 flits per port per cycle.
@@ -61,7 +63,12 @@ gives the core reset, ``presetn`` on ``pclk`` gives the APB reset, and
 the raw input only at the first flop's D, because no ASAP7 scan flop has an
 asynchronous reset. So both the assertion and the release of a reset take
 effect two clock edges after the input is sampled, and the clock must run for a
-reset to act. All other flops have a synchronous reset from one of these three.
+reset to act. An input pulse of the minimum length can be sampled low at one
+edge only, so two more flops hold the output for a second cycle when the
+second stage was low for one cycle alone. Every reset then lasts at least two
+cycles, which the gated outstanding and timeout bits of the tag tables need,
+since their gates open from a registered copy of the reset. All other flops
+have a synchronous reset from one of these three.
 
 The core reset clears all fabric state: ingress buffers, queues, link buffers,
 credit counters, outstanding and timeout bits, the stamp counter, the scanner,
@@ -127,7 +134,7 @@ R2       the egress output register       the egress counter is above 0, or a cr
                                           is in the egress credit input register
 P1       the link buffer                  its link credit counter is above 0
 P2       the tag table lookup             the scanner is not taking the cycle and the BIST
-                                          is neither pending nor running
+                                          march is not running
 =======  ===============================  ===================================================
 
 Each element input is a non-blocking input buffer (``cpf_input_buffer``).
@@ -369,8 +376,8 @@ with solid backgrounds (all 0 and all 1 over the 64 bits): up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The read of an address is issued
 one cycle before the write of that address, so reads and writes of one element
 overlap and read-during-write at one address is never used. A run therefore
-takes a little over 6 × 128 = 768 cycles, counting the cycle in which the
-start is decided. When INJECT[i] is set, the BIST inverts bit 26 of each word
+takes a little over 6 × 128 = 768 cycles (the interface, section BIST, gives
+the exact cycles). When INJECT[i] is set, the BIST inverts bit 26 of each word
 it writes to RAM i, so RAM i fails and a failing RAM can be shown on any
 netlist.
 
@@ -379,7 +386,10 @@ ingress buffers were empty in the cycle after the start cycle (the start cycle
 is the core cycle of the write to BIST_CONTROL.start), because otherwise the
 march would overwrite live tag entries or a request could write the RAM under
 test. The BIST goes pending in the start cycle, so from the next cycle busy
-reads 1 and P2 departures are held. Each request ingress keeps its own copy of
+reads 1. The tag RAM ports, the P2 departures and the scanner pass to the BIST
+only when the march begins, because a request on the pins in the start cycle
+is still checked, and can be allocated and write its word, in the cycle after
+it. Each request ingress keeps its own copy of
 the BIST state a cycle late, so requests on the pins from the cycle after the
 start cycle on are held back (see above). Two cycles after the start cycle the
 BIST starts the march if the fabric was idle in the cycle after the start

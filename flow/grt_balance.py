@@ -8,21 +8,19 @@ The repair stage balances the gated branches and the ungated register groups of 
 (scripts/clock_balance.py), which only adds delay. The global router then puts some clock nets on a detour, so on
 its parasitics whole gate groups move: on chain-7's global route the port registers lay at -42.4 to +67.8 ps
 from the mean arrival at SS, 119 of them outside the 42 ps window, against -37.1 to +31.0 ps on placement
-parasitics (runs/clock-grt-1.rst). Here each gate group and each ungated group is measured against the mean of
-all clk registers on global-route parasitics:
-  - a group later than LATE_LIMIT_PS loses delay cells that the tree or an earlier balance put ahead of its head
-    (the gate's CLK pin or the group driver's input), one for each STAGE_PS it is late;
+parasitics (runs/clock-grt-1.rst). Here the clock pins over SLEW_LIMIT_PS at SS first get their driver upsized,
+as scripts/clock_balance.py does on placement parasitics, since an upsized driver moves its groups. Then each gate
+group and each ungated group is measured against the mean of all clk registers, and takes one step a round:
+  - a group later than LATE_LIMIT_PS loses one delay cell that the tree or an earlier balance put ahead of its
+    head (the gate's CLK pin or the group driver's input);
   - a group later than HOP_LIMIT_PS with no delay cell left ahead of it moves one level up the tree: its head
     is connected to the input of the clock buffer that drove it;
-  - a group earlier than EARLY_LIMIT_PS gets BUFx2 delay cells ahead of its head, one for each STAGE_PS.
+  - a group earlier than EARLY_LIMIT_PS gets one BUFx2 delay cell ahead of its head.
 Changed nets are routed again by the global router's incremental mode, and the reading repeats, for up to
-ROUNDS rounds. The trial of this balance on chain-7's global route (runs/clock-grt-1.rst, after that stage's
-repairs) brought every port register within the window at SS and FF in three rounds. Here it runs ahead of the
-repairs of flow/grt.tcl, so that they see the balanced tree.
-
-Then a clock pin (register, gate or RAM) whose slew exceeds SLEW_LIMIT_PS at SS on these parasitics has its
-driver upsized, as scripts/clock_balance.py does on placement parasitics (38 sinks behind 15 drivers, up to
-84.2 ps, on chain-8's global route).
+ROUNDS rounds, the last of which only adds delay. Last, a gate group that captures a setup miss worse than
+SKEW_SETUP_PS, whose own paths out keep SKEW_GAIN_PS after giving a cell's delay and whose hold slack at SS
+exceeds a cell's delay by SKEW_HOLD_PS, gets one delay cell (useful skew), in up to SKEW_ROUNDS rounds; groups
+with port registers are left alone, so the port window holds.
 
 Delay cells are made in odb and placed at the head, then legalised: the resizer's insert_buffer stopped with
 SIGFPE in the legaliser (pointOffMacro) on a global-routed database in the trial.
@@ -49,7 +47,13 @@ EARLY_LIMIT_PS = 12.0
 STAGE_PS = 18.0
 # a late group with no delay cell ahead of it moves up one level of the tree beyond this
 HOP_LIMIT_PS = 24.0
-ROUNDS = 3
+ROUNDS = 6
+SKEW_ROUNDS = 2
+# useful skew: capture groups under SKEW_SETUP_PS, keeping SKEW_GAIN_PS on the paths out and SKEW_HOLD_PS of hold
+SKEW_SETUP_PS = -5.0
+SKEW_GAIN_PS = 5.0
+SKEW_HOLD_PS = 10.0
+SLEW_ROUNDS = 3
 SLEW_LIMIT_PS = clock_balance.SLEW_LIMIT_PS
 PORT_WINDOW_PS = 42.0
 
@@ -163,6 +167,7 @@ def hop_up(head_input):
 
 
 added = 0
+placed_at = {}
 
 
 def add_delay(head, head_input):
@@ -184,6 +189,7 @@ def add_delay(head, head_input):
     x, y = head.getLocation()
     buffer.setLocation(x, y)
     buffer.setPlacementStatus("PLACED")
+    placed_at[buffer] = (x, y)
     added += 1
 
 
@@ -195,37 +201,8 @@ def legalise_and_route():
     tcl("estimate_parasitics -global_routing")
 
 
-mean = reading("before the balance")
-for round_number in range(ROUNDS):
-    tcl("global_route -start_incremental")
-    removed = 0
-    delayed = 0
-    hopped = 0
-    for head, head_input, pins in groups():
-        offset = statistics.fmean(arrival(p) for p in pins) - mean
-        if offset > LATE_LIMIT_PS:
-            for _ in range(int(offset // STAGE_PS)):
-                if not remove_delay(head_input):
-                    break
-                removed += 1
-            else:
-                continue
-            # no delay cell left to take out: one level up the tree, once a round
-            if offset > HOP_LIMIT_PS and hop_up(head_input):
-                hopped += 1
-        elif offset < -EARLY_LIMIT_PS:
-            for _ in range(max(1, int(round(-offset / STAGE_PS)))):
-                add_delay(head, head_input)
-                delayed += 1
-    legalise_and_route()
-    log(f"cpf grt: balance round {round_number}: {removed} delay cells removed, {delayed} added, {hopped} groups "
-        f"moved one level up the tree")
-    mean = reading(f"after balance round {round_number}")
-    if removed == 0 and delayed == 0 and hopped == 0:
-        break
-
-# clock slew: upsize the drivers of clock pins over the limit
-for round_number in range(ROUNDS):
+# clock slew first: an upsized driver moves its groups, so the balance below reads the tree as it stays
+for round_number in range(SLEW_ROUNDS):
     over = {}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -260,6 +237,78 @@ for round_number in range(ROUNDS):
     legalise_and_route()
     log(f"cpf grt: slew round {round_number}: {upsized} drivers upsized")
     if upsized == 0:
+        break
+
+# One step a group in each round: a delay cell out, a move up the tree, or a delay cell in. Several steps at once
+# overshot on chain-8's global route (round 1 of grt-8 added 105 cells and left 170 port registers outside the
+# window). The last round only adds delay, so that no group is left late by a step it cannot check.
+mean = reading("before the balance")
+for round_number in range(ROUNDS):
+    last = round_number == ROUNDS - 1
+    tcl("global_route -start_incremental")
+    removed = 0
+    delayed = 0
+    hopped = 0
+    for head, head_input, pins in groups():
+        offset = statistics.fmean(arrival(p) for p in pins) - mean
+        if offset > LATE_LIMIT_PS and not last:
+            if remove_delay(head_input):
+                removed += 1
+            elif offset > HOP_LIMIT_PS and hop_up(head_input):
+                hopped += 1
+        elif offset < -EARLY_LIMIT_PS:
+            add_delay(head, head_input)
+            delayed += 1
+    legalise_and_route()
+    moved = [abs(i.getLocation()[0] - x) + abs(i.getLocation()[1] - y) for i, (x, y) in placed_at.items()]
+    log(f"cpf grt: balance round {round_number}: {removed} delay cells removed, {delayed} added, {hopped} groups "
+        f"moved one level up the tree; new delay cells moved up to "
+        f"{max(moved, default=0) / block.getDbUnitsPerMicron():.1f} um by legalisation")
+    placed_at.clear()
+    mean = reading(f"after balance round {round_number}")
+    if removed == 0 and delayed == 0 and hopped == 0:
+        break
+
+# Useful skew: a gate group whose registers capture the worst setup paths, and whose own paths out have the
+# slack to give, gets one delay cell more. Port registers stay where the balance put them.
+def pin_slack(pin, limit):
+    value = min(timing.getPinSlack(pin, Timing.Rise, limit), timing.getPinSlack(pin, Timing.Fall, limit))
+    return 1e12 * value if abs(value) < 1e-6 else None
+
+
+def worst(values):
+    values = [v for v in values if v is not None]
+    return min(values) if values else None
+
+
+flops = {i.getName() for i in block.getInsts() if balancer.is_register(i.getMaster())}
+port_names = set(clock_report.port_registers(design, block, {name: 0.0 for name in flops}))
+for round_number in range(SKEW_ROUNDS):
+    tcl("global_route -start_incremental")
+    skewed = []
+    for head, head_input, pins in groups():
+        registers = [p.getInst() for p in pins]
+        if any(r.getName() in port_names for r in registers):
+            continue
+        data = [t for r in registers for t in r.getITerms() if t.isInputSignal() and t.getMTerm().getName() == "D"]
+        outputs = [t for r in registers for t in r.getITerms() if t.isOutputSignal()]
+        capture = worst(pin_slack(t, Timing.Max) for t in data)
+        launch = worst(pin_slack(t, Timing.Max) for t in outputs)
+        hold = worst(pin_slack(t, Timing.Min) for t in data)
+        if capture is None or capture > SKEW_SETUP_PS:
+            continue
+        if launch is not None and launch - STAGE_PS < capture + SKEW_GAIN_PS:
+            continue
+        if hold is not None and hold < STAGE_PS + SKEW_HOLD_PS:
+            continue
+        add_delay(head, head_input)
+        skewed.append((head.getName(), capture, launch, hold))
+    legalise_and_route()
+    log(f"cpf grt: skew round {round_number}: {len(skewed)} capture groups delayed one cell"
+        + "".join(f", {n} (setup {c:.1f}, out {l if l is None else round(l, 1)}, hold {h if h is None else round(h, 1)} ps)"
+                  for n, c, l, h in sorted(skewed, key=lambda item: item[1])[:8]))
+    tcl("report_worst_slack -max -digits 1")
+    if not skewed:
         break
 
 mean = reading("after the balance and the slew")

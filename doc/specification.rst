@@ -949,13 +949,18 @@ the final netlist covers both exit criteria.
    * - ``bist``
      - a start refused with a tag outstanding, and with each ingress not
        empty but holding no tag, a run with requests sent during the march
-       and released in arrival order, a failing RAM set by INJECT
+       and released in arrival order, a failing RAM set by INJECT, and a
+       request on the pins one cycle before, in and one cycle after the
+       start cycle, with a new tag and with a reused one, whose transfer
+       must carry its own address and word count
    * - ``core_reset``
      - partners leaving reset from 8 cycles before to 8 after the block, 368
        responses pending at the reset, which the coprocessors discard, full
        rate afterwards, APB access during the reset and right after it, a
-       CONTROL write swept cycle by cycle across the end of a core reset, and
-       the shortest legal core reset during a BIST run
+       CONTROL write swept cycle by cycle across the end of a core reset, the
+       shortest legal core reset during a BIST run, and an ``rst_n`` pulse
+       sampled low at one edge only with a tag outstanding in every cluster,
+       whose tags must be free again afterwards
    * - ``apb_reset``
      - four APB resets cut at different handshake points while traffic keeps
        flowing, an access in the first cycle after
@@ -965,18 +970,20 @@ the final netlist covers both exit criteria.
      - random mixes of traffic patterns, coprocessor behaviour, isolated
        errors and register accesses
 
-At commit 84e6997 the testbench passes all twelve runs in ``signoff run
-signoff/cpf.toml --only lock,design,bench``, covers 656 of 656 lines and 227
-of 228 branches (``--only coverage``), and catches 29 of 30 mutants over all
-modules and 20 of 20 in control logic (``--only mutants``).
+At commit 2534b4e with the present testbench, the testbench passes all
+twelve runs in ``signoff run signoff/cpf.toml --only lock,design,bench``,
+covers 658 of 658 lines and 227 of 228 branches (``--only coverage``), and
+catches 30 of 30 mutants over all modules and 20 of 20 in control logic
+(``--only mutants``). The branch left is the response ingress's path for a
+flit that P1 takes before the credit announcement, which a coprocessor that
+keeps the credit rules never sends.
 
-The survivor is listed as "core_reset_synchronizer.second_stage stuck at 1 in
-'if (reset) begin', in the logic of request_ingress[2].ingress.any_held"
-(``rtl/cpf_request_ingress.sv`` line 119). It takes the reset away from
-``any_held`` of request ingress 2 alone, so the flag loads ``|held_next`` in
-every cycle, while ``held`` is still cleared. We found no stimulus that the
-interface allows which shows it, and the reasoning below says that none
-exists, so no testbench run can catch it.
+One mutant that an earlier draw left, and that the present draw does not
+hold, takes the reset away from ``any_held`` of request ingress 2 alone
+(``rtl/cpf_request_ingress.sv``, the flag's register), so the flag loads
+``|held_next`` in every cycle, while ``held`` is still cleared. No stimulus
+at the ports shows it, and the reasoning below says why, so no testbench run
+can catch it.
 
 At the first reset edge ``held`` clears, but the mutant's ``any_held`` keeps
 what ``held_next`` gave in the cycle before (1 when the BIST held an arrival).
@@ -994,45 +1001,43 @@ reset a tag becomes outstanding only through an allocate, which writes its
 word in the same cycle. The BIST writes every word before it reads one. The
 ingress registers without a reset that the check loads (the arrival and check
 registers and the error record) are read only behind valid flags, which
-reload them first. A one-cycle ``rst_n`` pulse breaks the argument, because
-the stray ``any_held`` then lives into the first cycle out of reset. Sign-off's
-equivalence proof allows any ``rst_n``, so it cannot set the mutant aside.
+reload them first. The argument needs a core reset of at least two cycles,
+and the core reset synchronizer gives one for any ``rst_n``: a pulse of the
+minimum length can be sampled low at one edge only, and the synchronizer then
+holds the reset for a second cycle. With two plain flops, a one-cycle core
+reset would let the stray ``any_held`` live into the first cycle out of
+reset.
 
 A bounded model check backs this on the RTL. The harness
 (``tb/ingress_reset_miter.sv``, ``tb/ingress_reset.sby``) runs two copies of
 cluster 2's slice from all zeros: the core reset synchronizer, the BIST,
 request ingress 2 and tag table 2 with the RAM model. The second copy's
 ingress is the mutated one, which make writes from the RTL with ``sed``. All
-other inputs are free and registered, and ``rst_n`` stays low for at least two
-cycles once it falls. Every output that leaves the slice must agree in every
-cycle, and the ingress's error type and tag whenever its ``error_valid`` is
-1. The check uses ABC's ``bmc3`` under SymbiYosys, one step for each clock
-phase.
+inputs are free and registered, ``rst_n`` included, so it can be low for a
+single cycle. Every output that leaves the slice must agree in every cycle,
+and the ingress's error type and tag whenever its ``error_valid`` is 1. The
+bad run builds the same harness with two plain flops in place of the core
+reset synchronizer. The check uses ABC's ``bmc3`` under SymbiYosys, one step
+for each clock phase.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 30 36
 
    * - run
-     - reset allowed
+     - core reset synchronizer
      - result
    * - ``make ingress-reset-proof-bad``
-     - one cycle or more
-     - fails as it must, at step 11 (the sixth cycle), in 45 s
-   * - ``make ingress-reset-proof`` (ABC ``bmc3``)
-     - two cycles or more
-     - no difference in steps 0 to 16 (eight cycles from power-up, a
-       two-cycle reset and the cycles after it fit), then stopped in step
-       17 after 25 min
-   * - the same harness with ABC ``pdr`` (unbounded)
-     - two cycles or more
-     - undecided after 27 min, stopped
+     - two plain flops
+     - fails as it must, at step 11 (the sixth cycle), in 24 s
+   * - ``make ingress-reset-proof``
+     - with the stretch
+     - no difference in steps 0 to 15 (eight cycles from power-up), 16 min
 
-The bounded check does not reach the later cycles in which a RAM word
-written in the reset could be read. For those cycles we rely on the
-argument above. The target is now bounded at the 16 steps that this run
-passed, which take about 25 min. The ``pdr`` run used an earlier version of the harness,
-which also held ``rst_n`` low for two cycles at power-up.
+Both runs allow any ``rst_n``. The bounded check does not reach the later
+cycles in which a RAM word written in the reset could be read. For those
+cycles we rely on the argument above. No unbounded run was made on this
+harness.
 
 Known risks
 -----------

@@ -81,8 +81,8 @@ gate-checks-bad:
 	@echo "the clock-gate assertions failed on both broken copies, as they must"
 
 # Request ingress 2 against a copy without the reset of any_held (the surviving mutant), on the RTL under
-# bounded model checking. Legal core resets must leave no difference at the slice's outputs. The bad case
-# allows a one-cycle rst_n pulse, and the check must then find one.
+# bounded model checking. Any rst_n must leave no difference at the slice's outputs. The bad case replaces the
+# core reset synchronizer with two plain flops, which pass a one-cycle reset, and the check must then find one.
 FORMAL_DIR := $(SIM_ROOT)/build/formal
 FORMAL_MUTANT := $(FORMAL_DIR)/cpf_request_ingress_mutant.sv
 
@@ -98,6 +98,7 @@ ingress-reset-proof: $(FORMAL_MUTANT)
 	grep -E "summary: engine|DONE" $(FORMAL_DIR)/legal.log
 
 ingress-reset-proof-bad: $(FORMAL_MUTANT)
-	cd $(SIM_ROOT)/tb && ! sby -f -d $(FORMAL_DIR)/one_cycle ingress_reset.sby one_cycle > $(FORMAL_DIR)/one_cycle.log 2>&1
-	grep -E "failed assertion|DONE \(FAIL" $(FORMAL_DIR)/one_cycle.log
-	@echo "the ingress reset check failed with a one-cycle reset allowed, as it must"
+	cd $(SIM_ROOT)/tb && ! sby -f -d $(FORMAL_DIR)/plain_synchronizer ingress_reset.sby plain_synchronizer \
+		> $(FORMAL_DIR)/plain_synchronizer.log 2>&1
+	grep -E "failed assertion|DONE \(FAIL" $(FORMAL_DIR)/plain_synchronizer.log
+	@echo "the ingress reset check failed with a plain two-flop reset synchronizer, as it must"

@@ -44,6 +44,7 @@ module cpf_tb;
   localparam int IRQ_SETTLE = 6;
   localparam int APB_COMPLETION_LIMIT = 8;
   localparam int APB_HANG_LIMIT = 64;
+  localparam int BIST_BUSY_CYCLES = 778;
 
   // Error types
   localparam logic [3:0] DUPLICATE_TAG = 4'd1;
@@ -223,6 +224,7 @@ module cpf_tb;
   real period_ns;
   logic [63:0] random_state;
   int cycle;
+  realtime cycle_time;
   int pclk_cycle;
   int failures;
   int stop_cycle;
@@ -351,6 +353,9 @@ module cpf_tb;
   int irq_settle;
   int irq_zero_first;
   int irq_zero_last;
+
+  // Start cycle of a BIST_CONTROL write, in cycles after the first clk rising edge of its access phase
+  int start_cycle_offset;
 
   // Clocks
   initial begin
@@ -514,12 +519,15 @@ module cpf_tb;
       core_reset_start = cycle + 3;
       rst_n_rise_cycle = cycle + core_reset_length;
       planned_reset_end = rst_n_rise_cycle + 2;
+
+      // Low at one edge only, the reset still lasts two cycles
+      if (core_reset_length == 1) planned_reset_end++;
     end
     if (cycle == core_reset_start) enter_core_reset();
     if (rst_n === 1'b0 && cycle == rst_n_rise_cycle) rst_n = 1'b1;
 
-    // The shortest reset rises before the model enters it, and is released right after
-    if (core_reset_end == NEVER && cycle >= rst_n_rise_cycle && cycle >= core_reset_start) release_core_reset(rst_n_rise_cycle + 2);
+    // The shortest resets rise before the model enters them, and are released right after
+    if (core_reset_end == NEVER && cycle >= rst_n_rise_cycle && cycle >= core_reset_start) release_core_reset(planned_reset_end);
   endfunction
 
   // Outputs while the core is in reset
@@ -1044,6 +1052,7 @@ module cpf_tb;
   // Models and checks act on the falling edge, half a cycle away from the edge the design samples on
   always @(negedge clk) begin
     cycle = cycle + 1;
+    cycle_time = $realtime;
     control_core_reset();
     if (cycle >= FIRST_JUDGED_CYCLE) begin
       if (in_core_reset()) check_outputs_in_reset();
@@ -1553,11 +1562,15 @@ module cpf_tb;
   endtask
 
   task automatic bist_start_and_wait(input logic [7:0] expected_pass);
+    write_register(BIST_CONTROL_ADDRESS, 32'd1);
+    wait_bist_end(expected_pass);
+  endtask
+
+  task automatic wait_bist_end(input logic [7:0] expected_pass);
     logic [31:0] status;
     int poll_start;
     int last_busy;
     int deadline;
-    write_register(BIST_CONTROL_ADDRESS, 32'd1);
     quiet_violation = NEVER;
     bist_quiet = 1'b1;
     last_busy = -1;
@@ -1581,6 +1594,7 @@ module cpf_tb;
   // Initial state of every model
   task automatic configure_defaults();
     cycle = 0;
+    cycle_time = 0.0;
     pclk_cycle = 0;
     failures = 0;
     stop_cycle = NEVER;
@@ -1696,6 +1710,7 @@ module cpf_tb;
     irq_settle = 0;
     irq_zero_first = NEVER;
     irq_zero_last = -1;
+    start_cycle_offset = -1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -2650,6 +2665,107 @@ module cpf_tb;
     while (expected_errors.size() > earlier_records) void'(expected_errors.pop_back());
   endtask
 
+  // Bench cycle of the first clk rising edge from now on. A clk falling edge at this very time may not be counted yet,
+  // so the time since the last count decides rather than the level of clk.
+  function automatic int next_clk_rise();
+    return $realtime - cycle_time < period_ns / 2.0 ? cycle : cycle + 1;
+  endfunction
+
+  // A write of BIST_CONTROL.start in three steps: up to its setup phase, up to the first pclk rising edge of its
+  // access phase, and to its completion. The handshake is left a few pclk cycles to return to idle first, so that
+  // the core performs the write a fixed number of clk edges after that pclk edge, whatever the phase of the clocks.
+  task automatic begin_bist_start(output int setup);
+    wait_pclk(4);
+    begin_access(1'b1, BIST_CONTROL_ADDRESS, 32'd1);
+    while (apb_state != APB_SETUP) @(posedge pclk);
+    setup = cycle;
+  endtask
+
+  task automatic reach_access_phase(output int first_rise);
+    while (apb_state != APB_ACCESS) @(posedge pclk);
+    first_rise = next_clk_rise();
+  endtask
+
+  task automatic end_bist_start();
+    while (apb_pending) @(posedge pclk);
+    if (apb_error) fail("write of BIST_CONTROL ended with apb_pslverr");
+  endtask
+
+  // A stream of requests, one per cycle, across a start on an idle block. The requests on the pins up to the start
+  // cycle are checked at once and reach their coprocessor in exactly REQUEST_LATENCY cycles, the later ones are held
+  // back, and the start is refused. The last prompt request gives the start cycle.
+  task automatic find_start_cycle(input int i);
+    int setup;
+    int first_rise;
+    int tags [16];
+    int sent;
+    int last_prompt;
+    int first_held;
+    bit prompt;
+
+    begin_bist_start(setup);
+    for (int k = 0; k < 16; k++) begin
+      group_arrival[i][k] = -1;
+      tags[k] = find_free_tag(i, -1);
+      queue_request(i, make_flit(i, tags[k], 1 + k % 2), NORMAL, 1'b0, 1'b0, 1'b0, k + 1, setup + 4 + k);
+    end
+    reach_access_phase(first_rise);
+    end_bist_start();
+    check_register(BIST_STATUS_ADDRESS, 32'h0000_ff06, 32'hffff_ffff);
+    drain(500);
+
+    last_prompt = -1;
+    first_held = NEVER;
+    for (int k = 0; k < 16; k++) begin
+      sent = tag_sent[i][tags[k]];
+      prompt = group_arrival[i][k] - sent == REQUEST_LATENCY;
+      if (prompt && sent > last_prompt) last_prompt = sent;
+      if (!prompt && sent < first_held) first_held = sent;
+    end
+    $display("bist: requests from cycle %0d on held back, start cycle %0d clk edges after the access phase began", first_held,
+             last_prompt - first_rise + 1);
+    if (last_prompt < 0 || first_held != last_prompt + 1)
+      fail($sformatf("testbench: no start cycle found (last prompt request in cycle %0d, first held one in cycle %0d)", last_prompt,
+                     first_held));
+    start_cycle_offset = last_prompt - first_rise;
+  endtask
+
+  // A start on an idle block with one request on the pins at a given cycle from the start cycle. A request up to the
+  // start cycle is checked at once and the start refused, and a later one is held back until the march has ended.
+  // Either way its transfer has its own address and word count, which the scoreboard checks.
+  task automatic start_beside_request(input int i, input int index, input logic [7:0] address, input int words, input int offset);
+    logic [63:0] flit;
+    int setup;
+    int first_rise;
+    int start;
+    int latency;
+
+    flit = make_flit(i, index, words);
+    flit[45:38] = address;
+    group_arrival[i][0] = -1;
+    begin_bist_start(setup);
+    reach_access_phase(first_rise);
+    start = first_rise + start_cycle_offset;
+    queue_request(i, flit, NORMAL, 1'b0, 1'b0, 1'b0, 1, start + offset);
+    end_bist_start();
+    if (offset <= 0) check_register(BIST_STATUS_ADDRESS, 32'h0000_ff06, 32'hffff_ffff);
+    else wait_bist_end(8'hff);
+    wait_tag_state(i, index, FREE, 200);
+
+    latency = group_arrival[i][0] - tag_sent[i][index];
+    $display("bist: cluster %0d tag %0d on the pins %0d cycles from the start cycle, at its coprocessor %0d cycles later", i, index,
+             tag_sent[i][index] - start, latency);
+    if (tag_sent[i][index] != start + offset)
+      fail($sformatf("testbench: cluster %0d tag %0d sent in cycle %0d, planned for %0d", i, index, tag_sent[i][index], start + offset));
+    if (offset <= 0 && latency != REQUEST_LATENCY)
+      fail($sformatf("request on the pins %0d cycles from the start cycle reached its coprocessor after %0d cycles, expected %0d", offset,
+                     latency, REQUEST_LATENCY));
+    if (offset > 0 && group_arrival[i][0] - start <= BIST_BUSY_CYCLES)
+      fail($sformatf("request held back by the BIST reached its coprocessor %0d cycles after the start cycle, while the BIST was busy",
+                     group_arrival[i][0] - start));
+    check_register(STATUS_ADDRESS, STATUS_IDLE, 32'hffff_ffff);
+  endtask
+
   // BIST over APB, with requests sent during the march
   task automatic run_bist();
     int index;
@@ -2716,6 +2832,18 @@ module cpf_tb;
       end
     end
 
+    // One request around the start cycle on an otherwise idle block: in the cycle before, in the start cycle itself
+    // (twice with a fresh tag, once with a tag whose last request had another address and word count), and in the
+    // cycle after. Tags from 100 up have not been used since the march, so their tag RAM words are still 0.
+    find_start_cycle(0);
+    start_beside_request(1, 127, 8'h3c, 2, -1);
+    start_beside_request(2, 126, 8'hc3, 2, 0);
+    queue_request(4, {3'd4, 3'd0, 7'd100, 5'd9, 8'h5a, 2'd1, 36'h1_2345_6789}, NORMAL, 1'b0, 1'b0, 1'b0, 0, 0);
+    drain(500);
+    start_beside_request(4, 100, 8'ha5, 2, 0);
+    start_beside_request(5, 125, 8'h81, 1, 0);
+    start_beside_request(6, 124, 8'h7e, 2, 1);
+
     // RAM 3 made to fail; held requests include a duplicate and both bad word counts
     set_inject(8'h08);
     write_register(BIST_CONTROL_ADDRESS, 32'd1);
@@ -2774,6 +2902,7 @@ module cpf_tb;
     int last_success;
     logic [31:0] expected_control;
     logic [31:0] control;
+    int stale [CLUSTERS][COPROCESSOR_DEPTH + 1];
 
     set_coprocessors(FAST, 1, 20);
     for (int j = 3; j < COPROCESSORS; j += 3) begin
@@ -2965,6 +3094,43 @@ module cpf_tb;
     check_register(STATUS_ADDRESS, STATUS_IDLE, 32'hffff_ffff);
     expect_irq(1'b0);
     drain(500);
+
+    // Reset E, with rst_n low across one clk edge only. Each coprocessor holds eight requests unanswered and returns no
+    // credit, so one more request of each cluster waits at its egress. The coprocessors discard those eight with the
+    // reset, and every tag is free after it: the waiting request's tag is sent again in the first cycle out of reset
+    // and one of the other eight later, and both must complete with no error record.
+    for (int i = 0; i < CLUSTERS; i++) cluster_delta[i] = 0;
+    for (int j = 0; j < COPROCESSORS; j++) begin
+      cp_delta[j] = 0;
+      cp_hold[j] = 1'b1;
+      cp_latency_min[j] = 300;
+      cp_latency_max[j] = 300;
+    end
+    for (int i = 0; i < CLUSTERS; i++) begin
+      for (int k = 0; k <= COPROCESSOR_DEPTH; k++) stale[i][k] = send_request(i, i, 0, 1 + k % 2);
+    end
+    wait_requests_sent(200);
+    wait_cycles(40);
+    for (int i = 0; i < CLUSTERS; i++) begin
+      if (tag_state[i][stale[i][COPROCESSOR_DEPTH]] != SENT || tag_state[i][stale[i][0]] != DELIVERED)
+        fail($sformatf("testbench: cluster %0d has no request waiting at its egress before reset E", i));
+    end
+    check_register(STATUS_ADDRESS, 32'h0000_01ff, 32'hffff_ffff);
+    forget_irq();
+    core_reset(1);
+    wait_until_cycle(core_reset_start + 1);
+    set_coprocessors(FAST, 1, 1);
+    for (int i = 0; i < CLUSTERS; i++) begin
+      queue_request(i, make_flit(i, stale[i][COPROCESSOR_DEPTH], 2), NORMAL, 1'b0, 1'b0, 1'b1, 0, planned_reset_end);
+      announce_allowance[i] = 1;
+      queue_request(i, make_flit((i + 3) % 8, stale[i][0], 1), NORMAL, 1'b0, 1'b0, 1'b0, 0, planned_reset_end + 40);
+    end
+    wait_until_cycle(planned_reset_end + 2 * ANNOUNCE_DELAY + INGRESS_DEPTH + 12);
+    drain(500);
+    check_credits_restored();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, 32'hffff_ffff);
+    check_log(1'b1);
+    expect_irq(1'b0);
     finish_checks();
   endtask
 

@@ -1,12 +1,11 @@
-// Formal harness: request ingress 2 with and without the reset of any_held, under legal core resets
+// Formal harness: request ingress 2 with and without the reset of any_held, under any rst_n
 //
 // Two copies of one cluster's slice (core reset synchronizer, BIST, request
 // ingress 2 and tag table 2) see the same inputs, and the second copy's
-// ingress keeps no reset on any_held. Every input is free and registered, and
-// rst_n stays low for at least MIN_RESET cycles once it falls. The outputs
-// that leave the slice must agree in every cycle.
+// ingress keeps no reset on any_held. Every input is free and registered,
+// rst_n included. The outputs that leave the slice must agree in every cycle.
 module ingress_reset_miter #(
-  parameter int MIN_RESET = 2
+  parameter bit STRETCH = 1'b1
 ) (
   input logic         next_rst_n,
   input logic         next_req_valid,
@@ -30,7 +29,6 @@ module ingress_reset_miter #(
   // registered inputs
   logic         rst_n;
   logic         rst_n_low;
-  logic [2:0]   low_cycles;
   logic         req_valid;
   logic [63:0]  req_flit;
   logic [3:0]   accept;
@@ -41,17 +39,15 @@ module ingress_reset_miter #(
   logic         bist_start;
   logic         idle;
   logic [447:0] other_ram_data;
-  logic         rst_n_next;
 
-  // A low rst_n holds until it has been low for MIN_RESET cycles. Every flop
-  // starts at 0, so rst_n starts high and the zeroed synchronizer gives a
-  // two-cycle reset at power-up.
+  // No assumption is made on rst_n, which can be low for a single cycle. The
+  // core reset synchronizer holds every core reset for at least two cycles.
+  // Every flop starts at 0, so rst_n starts high and the zeroed synchronizer
+  // gives a two-cycle reset at power-up.
   assign rst_n = ~rst_n_low;
-  assign rst_n_next = (~rst_n & (low_cycles < 3'(MIN_RESET))) ? 1'b0 : next_rst_n;
 
   always_ff @(posedge clk) begin
-    rst_n_low <= ~rst_n_next;
-    low_cycles <= rst_n_next ? 3'd0 : (low_cycles == 3'd7) ? 3'd7 : low_cycles + 3'd1;
+    rst_n_low <= ~next_rst_n;
     req_valid <= next_req_valid;
     req_flit <= next_req_flit;
     accept <= next_accept;
@@ -72,7 +68,7 @@ module ingress_reset_miter #(
   logic [13:0]         error_record_reference;
   logic [13:0]         error_record_mutant;
 
-  ingress_reset_slice #(.MUTANT(1'b0)) reference (
+  ingress_reset_slice #(.MUTANT(1'b0), .STRETCH(STRETCH)) reference (
     .clk, .rst_n, .req_valid, .req_flit, .accept, .response_valid, .response_flit, .stamp, .inject, .bist_start,
     .idle, .other_ram_data,
     .observed     (observed_reference),
@@ -80,7 +76,7 @@ module ingress_reset_miter #(
     .error_record (error_record_reference)
   );
 
-  ingress_reset_slice #(.MUTANT(1'b1)) mutant (
+  ingress_reset_slice #(.MUTANT(1'b1), .STRETCH(STRETCH)) mutant (
     .clk, .rst_n, .req_valid, .req_flit, .accept, .response_valid, .response_flit, .stamp, .inject, .bist_start,
     .idle, .other_ram_data,
     .observed     (observed_mutant),
@@ -99,7 +95,8 @@ endmodule
 
 // One cluster's slice, wired as in cpf
 module ingress_reset_slice #(
-  parameter bit MUTANT = 1'b0
+  parameter bit MUTANT = 1'b0,
+  parameter bit STRETCH = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -121,13 +118,22 @@ module ingress_reset_slice #(
   localparam int CLUSTER = 2;
   localparam int DEPTH = 8;
 
+  // core reset, or two plain flops for the check that must fail
   logic core_reset;
 
-  cpf_reset_synchronizer core_reset_synchronizer (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .reset      (core_reset)
-  );
+  if (STRETCH) begin : stretched
+    cpf_reset_synchronizer core_reset_synchronizer (
+      .clk        (clk),
+      .reset_n_in (rst_n),
+      .reset      (core_reset)
+    );
+  end else begin : plain
+    plain_reset_synchronizer core_reset_synchronizer (
+      .clk        (clk),
+      .reset_n_in (rst_n),
+      .reset      (core_reset)
+    );
+  end
 
   // ingress
   logic [3:0]   offer_valid;
@@ -141,6 +147,7 @@ module ingress_reset_slice #(
   logic [6:0]   allocate_tag;
   logic [17:0]  allocate_fields;
   logic         bist_active;
+  logic         bist_busy;
   logic         empty;
   logic [3:0]   error_type;
   logic [9:0]   error_tag;
@@ -150,13 +157,13 @@ module ingress_reset_slice #(
     cpf_request_ingress_mutant #(.CLUSTER(CLUSTER), .DEPTH(DEPTH)) ingress (
       .clk, .reset(core_reset), .scan_en(1'b0), .req_valid, .req_flit, .req_credit, .offer_valid, .offer_open,
       .offer_flit, .accept, .check_valid, .check_tag, .check_outstanding, .allocate_valid, .allocate_tag,
-      .allocate_fields, .bist_active, .empty, .error_valid, .error_type, .error_tag, .error_lost
+      .allocate_fields, .bist_busy, .empty, .error_valid, .error_type, .error_tag, .error_lost
     );
   end else begin : original
     cpf_request_ingress #(.CLUSTER(CLUSTER), .DEPTH(DEPTH)) ingress (
       .clk, .reset(core_reset), .scan_en(1'b0), .req_valid, .req_flit, .req_credit, .offer_valid, .offer_open,
       .offer_flit, .accept, .check_valid, .check_tag, .check_outstanding, .allocate_valid, .allocate_tag,
-      .allocate_fields, .bist_active, .empty, .error_valid, .error_type, .error_tag, .error_lost
+      .allocate_fields, .bist_busy, .empty, .error_valid, .error_type, .error_tag, .error_lost
     );
   end
 
@@ -202,7 +209,6 @@ module ingress_reset_slice #(
   end
 
   // BIST
-  logic       bist_busy;
   logic       bist_done;
   logic       bist_refused;
   logic [7:0] bist_pass;
@@ -220,5 +226,24 @@ module ingress_reset_slice #(
                      table_error_valid, table_error_type, table_error_tag, table_error_lost, bist_read,
                      bist_read_address, bist_write, bist_write_address, bist_write_data, outstanding_any,
                      bist_busy, bist_done, bist_refused, bist_pass};
+
+endmodule
+
+// Two plain flops without the stretch, which pass a core reset of one cycle
+module plain_reset_synchronizer (
+  input  logic clk,
+  input  logic reset_n_in,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= reset_n_in;
+    second_stage <= first_stage;
+  end
+
+  assign reset = ~second_stage;
 
 endmodule

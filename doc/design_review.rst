@@ -400,11 +400,14 @@ run that covers it, or says that it is still open.
        parasitics ahead of its repairs (delay cells out of late groups, a
        late group with none left moved one level up the tree, delay into
        early groups), reads the SDC after them, and holds unchanged cells in
-       place when it legalises after its repairs. Run grt-8: every port
-       register within the window after the stage (-31.0 to +37.9 ps at
-       SS, -20.6 to +29.7 ps at FF), setup -28.1 ps (TNS -270.8 ps, 40
-       endpoints) on the R1 arbitration chain into R1 element 0's queue
-       slot 1, hold +5.0 ps. Setup is still missed.
+       place when it legalises after its repairs. The balance takes one
+       step a group a round, and then gives capture groups of setup misses
+       one delay cell where their paths out and hold allow. Run chain-9:
+       every port register within the window after the stage (-17.1 to
+       +32.2 ps at SS, -13.5 to +29.6 ps at TT, -11.4 to +28.5 ps at FF),
+       setup -21.2 ps (TNS -372.8 ps, 51 endpoints) on the R1 arbitration
+       chain into request ingress 5's entry flags, hold +5.0 ps. Setup is
+       still missed at global route.
    * - FP-2
      - One-cycle crossings of the middle band carried about 400 ps of
        repeaters from a link's stage-1 side to its stage-2 buffer (cts-7).

@@ -970,11 +970,10 @@ the final netlist covers both exit criteria.
      - random mixes of traffic patterns, coprocessor behaviour, isolated
        errors and register accesses
 
-At commit 2534b4e with the present testbench, the testbench passes all
-twelve runs in ``signoff run signoff/cpf.toml --only lock,design,bench``,
-covers 658 of 658 lines and 227 of 228 branches (``--only coverage``), and
-catches 30 of 30 mutants over all modules and 20 of 20 in control logic
-(``--only mutants``). The branch left is the response ingress's path for a
+At commit fbc389e the testbench passes all twelve runs in ``signoff run
+signoff/cpf.toml --only lock,design,bench``, covers 658 of 658 lines and 227
+of 228 branches (``--only coverage``), and catches 30 of 30 mutants over all
+modules and 20 of 20 in control logic (``--only mutants``). The branch left is the response ingress's path for a
 flit that P1 takes before the credit announcement, which a coprocessor that
 keeps the credit rules never sends.
 

@@ -150,6 +150,52 @@ ingresses' copies, so one register drives all eight slices; the repairs
 buffered it off the worst paths. The RTL keeps a copy in each slice, and the
 merge is not prevented in synthesis.
 
+Route (run route-16)
+--------------------
+
+``make route`` in chain-9's build folder, on the ``grt.odb`` above, with the
+route stage of commit 386dd17 (the router one step at a time on workers of 14
+global-route cells, 14 threads), alone on the machine but for the runs of
+the second global-route stage at its start. It is the first complete route
+of the design: 0 violations after step 11 of 58, in 2 h 30 min 20 s, with a
+router peak of 25,421.67 MB (26.0 GB held by the process). The steps after
+the route's end are not run, since the stage stops at 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (size, offset, maze iterations, costs, rip-up)
+     - violations after it
+     - time
+   * - 0 (14, 0, full rip-up)
+     - 54,222
+     - 43 min 10 s (9 h 34 min of CPU)
+   * - 1 (14, -4, full rip-up)
+     - 13,586
+     - 54 min 8 s
+   * - 2 (14, 0, around violations)
+     - 921
+     - 30 min 15 s
+   * - 3 (14, -2)
+     - 133
+     - 12 min 25 s
+   * - 4 (14, -4)
+     - 40
+     - 5 min 24 s
+   * - 5 to 8 (14, -6 to -12)
+     - 12, 12, 3, 3
+     - 2 min 28 s together
+   * - 9 (3, -1, full rip-up near what is left)
+     - 4
+     - 3 s
+   * - 10 and 11 (14, 0 and -2, doubled costs)
+     - 4, 0
+     - 7 s together
+
+Wire length 1,638,465 um, 2,058,205 vias. Route-15 (chain-8's database,
+scratch, on the slower machine) had left 54,754 violations after step 0 in
+1 h 55 min with the same peak.
+
 Not done
 --------
 

@@ -950,6 +950,41 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 54,754 after step 0
      - n/a
+   * - chain-9
+     - 2534b4e (the BIST's RAM ports in its march only, two-cycle minimum
+       reset) with the stages of 9bc61f4, from an empty build folder, 8
+       threads; its global-route stage again from the same global route
+       with the balance of fa8308f (single steps, useful skew), whose
+       databases the build keeps
+     - synthesis 5 min 36 s, floorplan 1 min 28 s, global placement
+       22 min 31 s, placement 5 min 23 s (-1.4 ps, ideal clocks), tree
+       10 min 4 s (-82.7 ps), repair 8 min 27 s (-60.0 ps, hold +5.0 ps);
+       global route overflow 0, 2,002,850 um, M2 64.6%; previous balance:
+       -37.2 ps (TNS -5,359.3 ps, 404 endpoints) in 1 h 0 min; new balance:
+       -129.9 ps before the repairs, -15.6 ps after setup repair round 1,
+       -21.2 ps at the end; port registers -17.1 to +32.2 ps (SS), -13.5
+       to +29.6 ps (TT), -11.4 to +28.5 ps (FF), clock slew 58.4 ps at TT
+       (runs/chain-9.rst)
+     - -21.2
+     - -372.8
+     - 51
+     - +5.0 ps, 0 endpoints
+     - n/a
+     - n/a
+     - 26,916, 55%
+   * - route-16
+     - 386dd17's route stage (``make route``, 14 threads) on chain-9's
+       global-route database
+     - complete route: 54,222, 13,586, 921, 133, 40 violations after steps
+       0 to 4, 0 after step 11; 2 h 30 min 20 s, router peak 25,421.67 MB;
+       1,638,465 um, 2,058,205 vias (runs/chain-9.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

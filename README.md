@@ -20,112 +20,79 @@ leave on the south edge. Responses take the mirror path north through P1, the
 response links, P2 and the tag tables.
 
 **Status: not signed off.** The last full sign-off run is signoff-2 (`make
-signoff` with the first pass's switches at commit 2c0996b, verdict SIGNOFF
-FAIL, runs/signoff-2.rst). Since then the clock-gate enables were moved to
-registers beside the gates throughout the RTL, because the slack report of
-signoff-2 put its worst paths at gate enables, and the flow changed (fixed
-outline, stages keyed on their inputs' content, chains by clock branch
-without a hold cell on every scan input, the power grid in the north band,
-the repair stage ahead of the global route, the ungated registers on the
-gates' clock tree, a setup and hold repair on global-route parasitics, and
-guides for the ECO's new nets, which now legalises with every unchanged cell
-held in place, and the fillers and decaps placed after the detailed route).
-The current commit has not been through `make signoff`, and no detailed route
-has completed on it. Its RTL passes bench, mutants and coverage, and its flow
-has run from an empty build folder through global route (run chain-7, the
-figures of grt-6 again: -36.5 ps, 54 endpoints, hold met, on global-route
-parasitics). The router's first iteration on that database ended after
-3 h 14 min on 8 threads (run route-12) and 1 h 59 min on 14 (route-13), both
-with 79,572 violations (79,368 in chain-6) and a peak of 47.7 to 47.8 GB.
-The second iteration of route-13 had brought them to 29,017 at 80% after
-2 h 16 min when the machine was stopped.
-Trials on windows of 4% of the die (route-windows-1) show the router
-reaching 1 violation in four iterations, each costing about as much as the
-first, so a complete route of the whole design takes about four times its
-first iteration.
-Two flow changes since then come from further window trials
-(route-windows-2): the grid now joins the M1 and M2 rails with one V1 cut
-every 0.54 um instead of every 36 nm (5.0 million cuts that the router
-loaded into every worker; without them a window kept its violations with a
-28% lower peak), and legalisation keeps one free site beside every cell, as
-global placement already did (16% fewer violations after the first
-iteration on a window). On chain-7's database without the V1 arrays the
-first iteration took 1 h 34 min with a router peak of 41.8 GB (route-14,
-against 47.8 GB in route-13). Chain-8 ran the current flow from an empty
-build folder with both changes: pin access 1 min 9 s instead of 6 min 48 s,
-and a first iteration of 1 h 44 min with 75,686 violations and a router
-peak of 43.3 GB (route-13: 79,572 and 47.8 GB), still above 42 GB. Its global
-route ended at -103.6 ps of setup (113 endpoints): its setup repair had
-reached -15.1 ps, and the legalisation after the hold repair, free to move
-every cell, and the incremental route lost the rest.
-The global-route stage now balances the clock again on its own parasitics
-(delay cells taken out or added, late groups moved one level up the tree),
-reads the SDC after those parasitics, and repairs in two rounds whose
-legalisation holds every unchanged cell in place. On chain-8's repair
-database (run grt-8, commit d395b45's stage) every port register lies within
-the window after the stage (-31.0 to +37.9 ps at SS, -20.6 to +29.7 ps at
-FF, against 89 outside before its balance), and setup ends at -28.1 ps (TNS
--270.8 ps, 40 endpoints) on the R1 arbitration chain, with hold met
-(+5.0 ps). The route stage now runs the router one step at a time on workers
-of 14 global-route cells, with two full rip-ups instead of three: on a
-window of chain-8 it reached a clean route in 12% less CPU time than the
-router's own schedule (route-windows-3). On chain-8's whole database its
-first step left 54,754 violations with a router peak of 24.9 GB (route-15,
-scratch), and its second step stood at 44,601 at 40% after 1 h 16 min when
-the run was stopped for this record. No run of the whole design has
-completed a route yet.
+signoff` at commit 2c0996b, verdict SIGNOFF FAIL, runs/signoff-2.rst), on the
+RTL before the clock-gating change and on a route that had run only the
+router's first iteration. The current design has a complete route but no
+ECO, DRC, LVS or sign-off run yet.
+
+The current RTL is that of commit 2534b4e: the tag RAM ports pass to the BIST
+only during its march, so that a request checked in the first cycle of a
+pending start keeps its tag RAM word, and each reset synchronizer holds its
+reset for at least two cycles, so that a minimum `rst_n` pulse sampled low at
+one edge still frees every tag. With the testbench of commit fbc389e it
+passes all twelve bench runs (874 permille), 30 of 30 and 20 of 20 mutants
+and 658 of 658 lines and 227 of 228 branches.
+
+Its layout (run chain-9, from an empty build folder, with the stages of
+commit fa8308f) reaches the end of the global-route stage at -21.2 ps of
+setup (TNS -372.8 ps, 51 endpoints) and +5.0 ps of hold, with no overflow,
+every port register inside the 42 ps window at SS, TT and FF, and a clock
+slew of at most 58.4 ps at TT. These are the flow's estimates on global-route
+parasitics, not sign-off's. The route stage then routed that database
+completely (run route-16): 0 violations after 12 of its 58 steps, in 2 h 30
+min on 14 threads, with a router peak of 25.4 GB. The ECO on the routed
+database, the layout stream and a sign-off run of this route have not
+completed.
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
-synthesized netlist). The clock-gating change came after the freeze, with the
-slack report of signoff-2 as its reason and the design review's DR-17 to
-DR-27 on it. The outline stays as frozen and is now fixed in the flow
-settings.
+synthesized netlist). Two changes came after the freeze: the clock-gating
+change, with the slack report of signoff-2 as its reason and the design
+review's DR-17 to DR-27 on it, and the two mends of commit 2534b4e. The
+outline stays as frozen and is fixed in the flow settings.
 
 ## Targets and results
 
 Sign-off figures are from run signoff-2 (commit 2c0996b, the RTL before the
 clock-gating change, the router's first iteration only, no ECO). Flow figures
-of the current RTL and flow are from the chain of runs place-11 to grt-4
-(commit 58fb23e), its global-route stage again with the setup and hold
-repair (run grt-5, commit 4e1226b), and the tree, repair and global-route
-stages of the current flow on place-11's database (runs cts-11, repair-7 and
-grt-6, commit c771484), and the current global-route stage on chain-8's
-repair database (run grt-8, commit d395b45) with the current route stage's
-first step on chain-8's global route (run route-15, commit 386dd17). They are
-the flow's own estimates, not sign-off's.
+of the current RTL are from run chain-9 (runs/chain-9.rst) and the route on
+its database (run route-16, in the same record), and are the flow's own estimates, not sign-off's.
+Rows that name an older run are from the RTL before commit 2534b4e, whose
+netlist differs from the current one only in the reset synchronizers and the
+BIST's RAM port selection.
 
 | target | specification | result | from |
 |---|---|---|---|
-| throughput, sustained uniform random load | at least 850 permille per port | 874 permille on the RTL; 868 to 874 on the synthesized netlist of the frozen RTL from four starts | `+test=throughput` at commit 22d5bb2; gate simulation before the clock-gating change |
+| throughput, sustained uniform random load | at least 850 permille per port | 874 permille on the RTL; 868 to 874 on the synthesized netlist of the frozen RTL from four starts | `make bench` at commit fbc389e; gate simulation before the clock-gating change |
 | throughput on the final netlist | at least 850 permille | passed on the synthesized and the routed netlist of the RTL before the clock-gating change (gate simulation, 24 of 24 runs); not yet run on the current RTL | run signoff-2, check gatesim |
 | request latency, no contention | at most 5 cycles | 5 | `+test=latency`, RTL |
 | response latency, no contention | at most 6 cycles | 6 | `+test=latency`, RTL |
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
-| BIST on the final netlist | passes | passed on the RTL, the synthesized and the routed netlist before the clock-gating change; passes on the current RTL | run signoff-2, check gatesim; `+test=bist` |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: +3.7 ps at placement (ideal clocks), -78.4 ps after the tree, -63.9 ps after the clock balance (placement parasitics), -143.7 ps (2,516) at global route before its setup repair and -38.1 ps (TNS -1,590 ps, 177 endpoints) after it; with the common clock path -36.5 ps (TNS -268 ps, 54 endpoints); with the current global-route stage -28.1 ps (TNS -270.8 ps, 40 endpoints) on global-route parasitics | run signoff-2; runs place-11, cts-10, repair-6, grt-4, grt-5; cts-11, repair-7, grt-6; grt-8 |
-| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps after the repair stage on placement parasitics, +0.7 ps (0 endpoints) on global-route parasitics after the global-route stage (grt-6), +5.0 ps (0 endpoints) with the current one (grt-8) | run signoff-2; runs repair-6, grt-6, grt-8 |
-| global route overflow | none | 0 (2,014,466 um, M2 at 64.5%) | runs grt-4, grt-5 |
-| detailed route | no violation | current RTL: 79,572 after the router's first iteration (route-12, route-13) and 29,017 at 80% of the second (route-13, stopped with the machine); 75,686 after the first iteration of chain-8; 54,754 after the first step of the route stage's schedule on chain-8's database (route-15, scratch); no complete route yet. A window of 4% of the die reaches 0 with the router's own schedule and with the route stage's (route-windows-3) | runs route-12, route-13, chain-8, route-15, route-windows-1, route-windows-2, route-windows-3 |
-| detailed router's memory | under 42 GB at a fixed thread count | 24.9 GB in the first step of the route stage's schedule on 14 threads (route-15, scratch, chain-8's database; chain-8's first iteration with the router's own schedule: 43.3 GB); 41.8 GB in the first iteration with the grid's V1 arrays taken out of chain-7's database (route-14); 47.8 GB in route-13 (14 threads) and 47.7 GB in route-12 (8 threads) | runs route-15, chain-8, route-14, route-13, route-12 |
-| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL). Current RTL at global route, on global-route parasitics: -31.0 to +37.9 ps at SS and -20.6 to +29.7 ps at FF, none outside (project's clock check in a scratch copy with those parasitics; chain-7 before the global-route balance: -42.4 to +67.8 ps, 119 outside) | run signoff-2, check clocks; runs grt-8, clock-grt-1 |
-| clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL) | run signoff-2, check clocks |
+| BIST on the final netlist | passes | passed on the RTL, the synthesized and the routed netlist before the clock-gating change; passes on the current RTL, with requests on the pins around the start cycle | run signoff-2, check gatesim; `+test=bist` at commit fbc389e |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: -1.4 ps at placement (ideal clocks), -82.7 ps after the tree, -60.0 ps after the repair stage (placement parasitics), -129.9 ps (1,429 endpoints) at global route before its repairs, -21.2 ps (TNS -372.8 ps, 51 endpoints) at the end of the global-route stage, on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags | run signoff-2; run chain-9 |
+| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps (0 endpoints) after the repair stage and after the global-route stage | run signoff-2; run chain-9 |
+| global route overflow | none | 0 (2,002,850 um, M2 at 64.6%) | run chain-9 |
+| detailed route | no violation | 0 from the router after 12 steps of the route stage's schedule (54,222 after step 0, 13,586 after step 1, 921 after step 2); sign-off's DRC has not read it | run route-16 |
+| detailed router's memory | under 42 GB at a fixed thread count | 25.4 GB on 14 threads over the whole route | run route-16 |
+| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL). Current RTL at the end of the global-route stage: -17.1 to +32.2 ps at SS, -13.5 to +29.6 ps at TT, -11.4 to +28.5 ps at FF, none outside (the project's clock check in a scratch copy on global-route parasitics) | run signoff-2, check clocks; run chain-9 |
+| clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL). Current RTL at the end of the global-route stage: 58.4 ps (62.3 ps at SS, 56.9 ps at FF), at request ingress 2's entry 6 | run signoff-2, check clocks; run chain-9 |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
 | cluster, coprocessor and APB port delays | 458, 333 and 5,000 ps | in the SDC, from the mean clock arrival | `constraints/cpf_func.sdc` |
 | SLVT share | at most 32% of cells | 8.5% at placement; 7.1% of the final cells of signoff-2 | run place-11; `make check-slvt` in run signoff-2 |
-| starting utilization | 46% | the frozen outline, sized from 46% of the frozen RTL's cells and RAMs; the current netlist fills 45.9% of it, 51% after placement, 55% after the tree and the repair stage | floorplan stage; runs place-11, cts-10, grt-4 |
-| cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 134,633 placed cells of the current RTL | run place-11 |
+| starting utilization | 46% | the frozen outline, sized from 46% of the frozen RTL's cells and RAMs; 51% after placement, 54% after the tree, 55% at the end of the global-route stage | floorplan stage; run chain-9 |
+| cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 134,633 placed cells | run place-11 |
 | static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak with the new grid: VDD 1.44%, VSS 1.79%, worst at tag RAM 7's pins, measured on signoff-2's placement and routing with the grid rebuilt (signoff-2's own grid: 2.84% and 3.40%) | run ir-grid-1 (`signoff run --only ir`) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 20 of 20; 100% of lines, 99.6% of branches (656 of 656, 227 of 228) | `make mutants`, `make coverage` at commit 84e6997 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 100% of lines, 99.6% of branches (658 of 658, 227 of 228) | `make mutants`, `make coverage` at commit fbc389e |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, integration notes and the design review table (`doc/`), with DR-17 to DR-27 on the clock-gating change and FP-1 to FP-12 on the first full pass
 - the cycle model and the two Murphi models (`make model`)
-- the RTL with every clock-gate enable taken from registers beside the gate (`rtl/`), and its testbench of twelve runs (`tb/`): all pass (874 permille), 100% of lines and 99.6% of branches, 29 of 30 and 20 of 20 mutants caught (commit 84e6997); assertions in the RTL that no valid flag is set behind a closed gate, with their failing cases (`make gate-checks-bad`)
-- the flow from synthesis to GDS as committed scripts, keyed on content, with the repair stage ahead of the global route and a setup and hold repair on global-route parasitics; the outline fixed at 275.40 x 183.60 um
+- the RTL (`rtl/`) with every clock-gate enable taken from registers beside the gate, the BIST's RAM ports selected only in its march and resets of at least two cycles, and its testbench of twelve runs (`tb/`): all pass (874 permille), 100% of lines and 99.6% of branches, 30 of 30 and 20 of 20 mutants caught (commit fbc389e); assertions in the RTL that no valid flag is set behind a closed gate, with their failing cases (`make gate-checks-bad`)
+- the mutant that an earlier draw left (request ingress 2's `any_held` without its reset) is argued harmless in the specification's Verification and checked against the RTL by `make ingress-reset-proof` (any `rst_n`, no difference in 16 steps, 16 min), whose failing case with a plain two-flop reset synchronizer is `make ingress-reset-proof-bad`; the check is bounded, and the argument carries the later cycles
+- the flow from synthesis to GDS as committed scripts, keyed on content; the global-route stage balances the clock on its own parasitics, gives capture groups of setup misses one delay cell where their paths out and hold allow, and repairs in two rounds whose legalisation holds unchanged cells in place; the outline fixed at 275.40 x 183.60 um
 - scan chains stitched by clock branch, without a hold cell on every scan input (run scan-hold-1: 426 hold buffers on shift paths instead of 27,779 cells)
 - the power grid in the north band: both rails under 2.4% in the sign-off command's IR check on signoff-2's database (run ir-grid-1)
 - CI through global placement in 38 minutes
@@ -133,16 +100,16 @@ Closed:
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
-- setup: the gate enables no longer bind. At global route the R1 arbitration chain (from an ingress entry's flags or the tag check through the R1 grant to the slot data, the flags and the credit counts) missed by 143.7 ps (grt-4), about 96 ps of it clock between the tree builder's register tree and its gate tree; with the ungated registers on the gates' tree (cts-common-1) and the global-route stage's setup repair the flow gave -36.5 ps, 54 endpoints (grt-6). The global router puts clock nets that reach register pins on the signal layers, and a few of them take detours, so whole gate groups moved out of the port window on global-route parasitics (-42.4 to +67.8 ps at SS on chain-7, runs/clock-grt-1.rst). The global-route stage now balances the clock again on those parasitics ahead of its repairs, taking delay cells out of late groups, moving a late group with none left one level up the tree, and adding delay to early ones, and its legalisation holds unchanged cells in place: grt-8 ends with every port register in the window at SS and FF and at -28.1 ps (TNS -270.8 ps, 40 endpoints), all on the R1 arbitration chain, from request ingress 3's tag allocation to R1 element 0's queue slot 1, whose registers are clocked early (427.6 ps at the early derate against 519.8 ps at the launch). The balance's rounds do not settle monotonically (0, 170 and 0 port registers outside the window after its three rounds), and 11 clock drivers keep a sink over 52 ps of slew at SS whatever their size, since the slew comes from a detoured wire
-- hold after routing and the ECO: the ECO stage now gives guides to every net that its repairs change or create (run eco-guides-1, on 1,500 inserted buffers: 0 nets without guides, against 1,500 before), but no ECO has yet run through to its detailed route
-- detailed routing: no complete route yet. The first iteration on the old RTL left about 78,000 violations (route-8). Without the 27,779 SI hold cells the router counted as many violations at 60% of its first iteration (36,423 against 36,771, run route-10), so the cause lies elsewhere. The markers of signoff-2 lie evenly over the die, most of them M2 end-of-line, M2 shorts and M3 spacing. On the current RTL the router converges, but slowly: 1 h 25 min for the first iteration on 8 threads and 29,368 violations at 80% of the second (route-11, ended when the machine stopped). Its memory rose to 44.3 GB and 46.2 GB, over the 42 GB aimed at, and fell back between groups of workers, so it follows the router's batches more than its threads. With the fillers and decaps placed after the route, as in the platform's own flow, the first iteration still peaked at 47.7 GB and left 79,572 violations (route-12), so the fillers are not what fills the memory. On 14 threads the first iteration took 1 h 59 min instead of 3 h 14 min, with the same violations and peak (route-13), so the memory does not follow the thread count and the route stage now runs on 14. The M2/M3 adjustments of trial grt-layers-1 cost setup and hold at global route (grt-7) and were not adopted; on a window they leave 16% fewer violations after the first iteration and 33% fewer after the second, at the same cost an iteration. Trials on windows of the die (runs/route-windows-1.rst) also found that the grid's M3 straps do not cause the markers and that routing up to M6 saves no memory. The router's iterations each cost about as much as the first, because most of the time goes to setting up each worker over its window: a window needed four to reach 1 violation, and the route cannot be split between runs, since a router started on a partly routed database stops on DRT-1231 (pins across a worker's edge on nets with markers), and with those nets unrouted its first iteration costs as much again. A profile of the router on a window (runs/route-windows-2.rst) put 68% of its samples in setting up workers, a third of them on fixed shapes, of which the grid's V1 arrays were the largest single set (5.0 million cuts, against 3.6 million M1 shapes of the cells): without them the window kept its 2,475 violations with a 28% lower peak, and the whole design's first iteration peaked at 41.8 GB instead of 47.8 GB (route-14, scratch, on chain-7's database). The grid now has one V1 cut every 0.54 um, and legalisation keeps a free site beside every cell (a window then left 2,086 and 408 violations after the first two iterations against 2,475 and 445). The times of route-12, route-13 and route-14 were taken beside other runs (window trials, the stages of chain-8), so they compare only roughly; route-14's first iteration took 1 h 34 min against route-13's 1 h 59 min Two further window trials (route-windows-3) tried larger workers: at 14 global-route cells a worker loads 2.25 times the area that it routes instead of four times, and with two full rip-ups instead of the router's three a window reached a clean route in 173 CPU min against 197 (the first two steps 25% cheaper); 21 cells was no better than 14. The route stage now runs this schedule through the router's single-step mode, which its own Tcl calls an option for algorithm development. On chain-8's whole database its first step left 54,754 violations (chain-8's first iteration: 75,686) in 1 h 55 min and 21 h 14 min of CPU, with a router peak of 24.9 GB against 43.3 GB (route-15, scratch, beside grt-8); its second step stood at 44,601 violations at 40% after 1 h 16 min, with at most 25.2 GB held by OpenROAD on the machine, when the run was stopped for this record, so the count after it is not known
-- electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: left to the ECO and the tree settings
+- detailed routing: the route is complete (route-16, 0 violations from the router), but the ECO, DRC, LVS and a sign-off run on it have not completed. The route stage runs the router through its single-step mode, which the router's own Tcl calls an option for algorithm development
+- setup: -21.2 ps at the end of the global-route stage (run chain-9), on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags, whose registers share a gate group with port registers and so get no useful skew. Synthesis merges the eight ingresses' registered copies of the BIST state into one register, which drives all eight slices; the repairs buffer it off the worst paths. The ECO on the routed database is meant to close what is left
+- hold after routing and the ECO: the ECO stage gives guides to every net that its repairs change or create (run eco-guides-1), but no ECO has yet run through to its detailed route
+- the clock balance on global-route parasitics does not settle to no change: from its third round a few groups go in and out by one delay cell a round, and its last round only adds delay (run chain-9)
+- electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: the slew reads 58.4 ps at TT on the current design's global-route estimate, and both wait for a routed design
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect. `make cts-guards-bad` sees the stage stop on five small placed designs, on a RAM off the tree's leaves, on a clock without a register tree root, and on a clock walk that finds no gate net, no ungated register or fewer RAM buffers than RAMs. The check for a buffer on a RAM's clock after `insert_buffer` has no failing case. The target took 2 min 14 s at commit f85b38b, so `make signoff` leaves it out and it is run by hand
-- `make signoff` within 6 h 30 min: not reached. From an empty build folder the flow took 1 h 50 min to the global route and 3 min for pin access, and the router's first iteration 1 h 16 min (run chain-6). On a slower machine the same stages took 3 h 18 min to the global route and 8 min for pin access (chain-7, route-12), so the stage times are a property of the machine as much as of the flow. The global-route stage takes about an hour and the router's first two iterations over three, so a clean run does not fit until the route is faster. On 14 threads the first iteration takes 1 h 59 min on the slower machine (route-13), and a complete route about four such iterations, so the route alone is longer than the 6 h 30 min. The global-route stage of the current flow takes 2 h 05 min (grt-8: the global route 12 min, the clock balance 12 min, two repair rounds 65 and 36 min). On a window the route stage's new schedule needs 12% less CPU to a clean route than the router's own (route-windows-3), so a complete route of the whole design is still estimated at about six hours on 14 threads
-- one mutant survives (29 of 30 and 20 of 20 at commit 84e6997): request ingress 2's `any_held` without its reset. No stimulus that the interface allows shows it, because a core reset of two cycles or more clears the flag at its second edge, and what the flag does in the second reset cycle is cleared by the reset or written only into a tag RAM word that is rewritten before any read that reaches an output. Only a one-cycle `rst_n` pulse shows it. The specification's Verification gives the argument and a bounded model check of one cluster's slice against the mutated copy (`make ingress-reset-proof`: no difference in 16 steps, eight cycles from power-up, 24 min 37 s at commit fa2f0ed; `make ingress-reset-proof-bad` finds the difference when a one-cycle reset is allowed). The check is bounded, and an unbounded `pdr` run was undecided after 27 min, so the argument carries the later cycles
+- `make signoff` within 6 h 30 min: not reached. On the machine of chain-9 the flow took 53 min from an empty build folder to the repair stage and about 47 min for the global-route stage; the route stage took 2 h 30 min (route-16), so the flow to a routed design took about 4 h 10 min. The ECO, the layout stream and the sign-off run come on top and have not been timed on this design
 
 ## Using it
 
@@ -158,7 +125,7 @@ is needed only for `make model`.
 | `bash .ci/run` | the test command, in two lanes from an empty build folder: the RTL checks (`make bench mutants coverage`), and the flow through global placement and scan stitching (synthesis, floorplan, grid, scan swap, `gpl`) followed by the early sign-off and the floorplan check on `build/flow/gpl.odb`, with its failing cases; logs in `build/ci/` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run signoff/cpf.toml --only ...` on the RTL |
 | `make gate-checks-bad` | the clock-gate assertions on two broken copies of the RTL, which must fail |
-| `make ingress-reset-proof`, `make ingress-reset-proof-bad` | the surviving mutant against request ingress 2 as written, by bounded model checking (SymbiYosys with ABC) under resets of two cycles or more (about 25 min), and its failing case with a one-cycle reset allowed |
+| `make ingress-reset-proof`, `make ingress-reset-proof-bad` | request ingress 2 without the reset of `any_held` against the RTL, by bounded model checking (SymbiYosys with ABC) under any `rst_n` (about 16 min), and its failing case with a plain two-flop reset synchronizer |
 | `make model` | the cycle model's table and both Murphi models (outside CI, a few minutes) |
 | `make synth floorplan pdn scan gpl place cts repair grt route eco final gds` | ORFS synthesis, then the project's own OpenROAD stages in that order, each saving a database under `build/flow/`, and the KLayout stream. The repair stage (clock balance and hold repair) runs on the tree's database, and the global-route stage after it routes every net once, balances the clock on its parasitics and repairs, in three OpenROAD sessions. `CPF_DROUTE_END_ITER=N` (environment) bounds the router's steps and `FINAL_FROM=route` takes the final database from the route without the ECO; they are for trial passes only, and nothing in the Makefile or CI sets them |
 | `make early` | `signoff run --early` on the global-placement database |

@@ -196,6 +196,54 @@ Wire length 1,638,465 um, 2,058,205 vias. Route-15 (chain-8's database,
 scratch, on the slower machine) had left 54,754 violations after step 0 in
 1 h 55 min with the same peak.
 
+ECO (run eco-1)
+---------------
+
+The ECO stage (``make eco``, ``flow/eco.py`` then ``flow/eco.tcl``) ran on
+route-16's database with extracted parasitics. A scratch copy of ``flow/eco.py``
+with the clock balance's target at the mean instead of 15 ps past it ran
+beside it on a copy of the same database (``eco.py`` alone, 8 min 14 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading (extracted, SS setup, worst of SS and FF hold)
+     - the stage as committed (target 15 ps past the mean)
+     - scratch (target at the mean)
+   * - routed database, before the ECO
+     - -33.0 ps, TNS -2,345.8 ps; hold -0.2 ps
+     - the same
+   * - clock balance
+     - 684 delay cells (437 gate groups and 143 ungated groups early);
+       gate groups -10.0 to +34.4 ps from the new mean
+     - 175 delay cells (115 and 36 groups); gate groups -12.4 to +46.9 ps
+   * - after the balance
+     - -38.8 ps, TNS -8,201.5 ps; hold -7.6 ps
+     - -27.0 ps, TNS -1,379.6 ps; hold -5.4 ps
+   * - after hold repair
+     - 365 hold buffers; hold +5.0 ps
+     - 344 hold buffers; hold +5.0 ps
+   * - after setup repair
+     - -1.2 ps, TNS -1.3 ps (90 cells resized)
+     - +0.2 ps, TNS 0 (27 cells resized)
+   * - to route again
+     - 1,128 cells new, moved or resized, 2,256 nets
+     - 547 cells, 1,140 nets
+
+The balance of the stage ahead of the route raises every group to 15 ps past
+the mean, which on this tree put a delay cell on most groups and undid much
+of the global-route stage's useful skew. ``flow/eco.py`` is also in the
+repair stage's key, so changing it reruns every stage from the repair on;
+the scratch result is not adopted yet.
+
+The ECO's detailed route (``flow/eco.tcl``) runs the router's own schedule,
+not the route stage's: its first iteration sets up every worker of the die,
+and after 15 min it stood at 20% with a router memory of 45.6 GB and the
+machine at 43 GB of 47 used, as the first iterations of the router's own
+schedule did in route-12 and route-13. It was stopped there, so there is no
+``eco.odb``. The sign-off run that followed took its final database straight
+from route-16 (``FINAL_FROM=route``).
+
 Not done
 --------
 

@@ -101,8 +101,8 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
 - detailed routing: the route is complete (route-16, 0 violations from the router), but the ECO, DRC, LVS and a sign-off run on it have not completed. The route stage runs the router through its single-step mode, which the router's own Tcl calls an option for algorithm development
-- setup: -21.2 ps at the end of the global-route stage (run chain-9), on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags, whose registers share a gate group with port registers and so get no useful skew. Synthesis merges the eight ingresses' registered copies of the BIST state into one register, which drives all eight slices; the repairs buffer it off the worst paths. The ECO on the routed database is meant to close what is left
-- hold after routing and the ECO: the ECO stage gives guides to every net that its repairs change or create (run eco-guides-1), but no ECO has yet run through to its detailed route
+- setup: -33.0 ps on route-16's extracted parasitics before the ECO, and -21.2 ps at the end of the global-route stage (run chain-9), on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags, whose registers share a gate group with port registers and so get no useful skew. Synthesis merges the eight ingresses' registered copies of the BIST state into one register, which drives all eight slices; the repairs buffer it off the worst paths. The ECO on the routed database is meant to close what is left
+- the ECO: on route-16's database with extracted parasitics (run eco-1, runs/chain-9.rst) its repairs went from -33.0 ps and hold -0.2 ps to -1.2 ps (TNS -1.3 ps) and hold +5.0 ps; with the clock balance's target at the mean instead of 15 ps past it (scratch), to +0.2 ps with half the changed cells, which is not adopted yet because `flow/eco.py` is in the repair stage's key. Its detailed route (`flow/eco.tcl`) runs the router's own schedule, which held 45.6 GB at 20% of its first iteration, and it was stopped there, so no ECO has run through to its detailed route. It needs the route stage's schedule of workers of 14 global-route cells
 - the clock balance on global-route parasitics does not settle to no change: from its third round a few groups go in and out by one delay cell a round, and its last round only adds delay (run chain-9)
 - electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: the slew reads 58.4 ps at TT on the current design's global-route estimate, and both wait for a routed design
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it

@@ -195,7 +195,7 @@ check-floorplan: $(FLOORPLAN_DB)
 	$(CHECK_FLOORPLAN) --db $< --settings $(PROJECT_ROOT)/flow/settings.tcl
 
 # The check must fail on each bad case: a settings file off target, and the placed design with one RAM
-# turned, a row in another RAM's keep-out and one cluster pin moved to the east edge.
+# turned, a row in another RAM's keep-out, one cluster pin moved to the east edge and a VDD strap against a north pin.
 BAD_DIR := $(FLOW_DIR)/bad_cases
 check-floorplan-bad: $(FLOORPLAN_DB)
 	mkdir -p $(BAD_DIR)
@@ -208,4 +208,5 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 	grep -q "orientation MY, not R0" $(BAD_DIR)/layout.log
 	grep -q "on the east edge, not the north" $(BAD_DIR)/layout.log
 	grep -q "u_ram: 1 rows enter its keep-out" $(BAD_DIR)/layout.log
+	grep -q "pin cl3_req_flit\[10\]: touches a supply shape on M5" $(BAD_DIR)/layout.log
 	@echo "check_floorplan failed on both bad cases, as it must"

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
@@ -156,8 +157,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set bottom [expr {[$box yMin] / double($dbu) - $ram_halo - $edge_reach}]
-    set top [expr {[$box yMax] / double($dbu) + $ram_halo + $edge_reach}]
+    # The straps stay inside the core, since the cluster pins sit on M5 between the core and the north edge
+    # (run signoff-3: straps to the die edge touched six of them, which LVS read as shorts to VDD and VSS).
+    set bottom [expr {max([$box yMin] / double($dbu) - $ram_halo - $edge_reach, $core_bottom)}]
+    set top [expr {min([$box yMax] / double($dbu) + $ram_halo + $edge_reach, $core_top)}]
     set left_end [expr {[$box xMin] / double($dbu) - $ram_halo}]
     set right_end [expr {[$box xMax] / double($dbu) + $ram_halo}]
     set outer_offset $edge_inset

@@ -60,6 +60,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def meets(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def box_of(rect):
     return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
@@ -250,7 +254,15 @@ def main():
     print(f"check_floorplan: die {width:.3f} x {height:.3f} um, core {core_area:.0f} um2, "
           f"utilization {utilization:.3f}")
 
-    # pins
+    # pins, which must not meet the grid: an abutting edge joins them as well as an overlap
+    supply_shapes = {}
+    for supply in SUPPLIES:
+        net = block.findNet(supply)
+        for wire in net.getSWires() if net is not None else []:
+            for shape in wire.getWires():
+                if not shape.isVia():
+                    supply_shapes.setdefault(shape.getTechLayer().getName(), []).append(box_of(shape))
+    check(supply_shapes, "pins: no supply wiring to check them against")
     slice_width = (die[2] - die[0]) / 8
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -278,6 +290,8 @@ def main():
             check(side == "west", f"pin {name}: on the {side} edge, not the west")
         if name == "clk":
             check(abs(center[1] - (die[1] + die[3]) / 2) <= 1.0 * dbu, "pin clk: not at the middle of the west edge")
+        touching = [s for s in supply_shapes.get(layer, []) if meets(s, box)]
+        check(not touching, f"pin {name}: touches a supply shape on {layer}")
 
     # tag RAMs
     manufacturing = tech.getManufacturingGrid()

@@ -27,4 +27,11 @@ set pin [odb::dbBPin_create $bterm]
 $pin setPlacementStatus PLACED
 odb::dbBox_create $pin $layer [expr {[$die xMax] - 400}] [expr {[$die yMax] / 2}] [$die xMax] [expr {[$die yMax] / 2 + 24}]
 
+# a VDD strap on M5 whose edge abuts a north pin
+set bterm [$block findBTerm cl3_req_flit\[10\]]
+set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M5] [expr {[$pin_box xMin] - 120}] [expr {[$pin_box yMin] - 2000}] \
+    [$pin_box xMin] [$pin_box yMax] STRIPE
+
 write_db [file join [pwd] bad_layout.odb]

@@ -83,8 +83,11 @@ cells_before = cells()
 tcl("remove_fillers")
 
 # 2. clock balance; the stage legalises once, after all its edits
+# Ahead of the route every group is raised to 15 ps past the mean. The ECO reads a tree that the global-route stage
+# balanced and skewed on purpose, and that target would put a delay cell on nearly every group, so it only adds
+# delay to groups more than EARLY_LIMIT_PS before the mean.
 balancer = clock_balance.Balancer(design, tcl, estimate=False, log=log)
-balancer.balance(clock="clk", target_offset=15.0)
+balancer.balance(clock="clk", target_offset=15.0 if stage == "repair" else 0.0)
 balancer.mend_slew()
 tcl("report_cpf_timing {after the clock balance}")
 

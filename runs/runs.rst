@@ -985,6 +985,35 @@ area without the RAMs' share, as report_design_area gives it.
      - n/a
      - 0 (router)
      - n/a
+   * - eco-1
+     - the ECO stage of fbc389e (``make eco``) on route-16's database; a
+       scratch copy with the balance's target at the mean beside it
+     - before the ECO -33.0 ps (TNS -2,345.8 ps), hold -0.2 ps; after its
+       repairs -1.2 ps (TNS -1.3 ps), hold +5.0 ps, 1,128 cells changed
+       (scratch: +0.2 ps, TNS 0, 547 cells); its detailed route, on the
+       router's own schedule, stopped at 20% of the first iteration with
+       45.6 GB (runs/chain-9.rst)
+     - -1.2 (before its route)
+     - -1.3
+     - n/a
+     - +5.0 ps
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-3
+     - ``make signoff FINAL_FROM=route`` at 15a1c45 on route-16
+     - 17 checks passed (gatesim 24 of 24 on the routed netlist); drc 4
+       M5.AUX.3, lvs 2 shorts (grid straps on north-edge pins), electrical
+       7 and 9 pins up to 0.3334 ns, setup -33.0 ps (311 endpoints), hold
+       FF -0.15 ps; the rest still running when recorded
+       (runs/signoff-3.rst)
+     - -33.0
+     - -2,343
+     - 311
+     - -0.15 ps, 1 endpoint
+     - n/a
+     - 4 (sign-off DRC)
+     - n/a
 
 The layout picture ``cpf_place.png`` is written by ``flow/image.tcl`` (``make
 image``) from the placed database of place-6, without its supply wiring, and

@@ -22,8 +22,16 @@ response links, P2 and the tag tables.
 **Status: not signed off.** The last full sign-off run is signoff-2 (`make
 signoff` at commit 2c0996b, verdict SIGNOFF FAIL, runs/signoff-2.rst), on the
 RTL before the clock-gating change and on a route that had run only the
-router's first iteration. The current design has a complete route but no
-ECO, DRC, LVS or sign-off run yet.
+router's first iteration. The current design has a complete route, and run
+signoff-3 (`make signoff FINAL_FROM=route`, the final database straight from
+the route, without the ECO; runs/signoff-3.rst) was still running when this
+was written: 17 checks passed, among them gate simulation (24 of 24 on the
+routed netlist), equivalence, bench, mutants and coverage, and drc (4 M5
+markers), lvs (2 shorts of north-edge pins to the grid), electrical (7 pins
+at most 14 ps over the slew limit) and slack (setup -33.0 ps, hold -0.15 ps)
+were open. The shorts come from M5 grid straps that ran past the core onto
+the pins, which the grid stage now stops at the core's edge (commit
+1e98dbe), so the layout must be run again from the floorplan.
 
 The current RTL is that of commit 2534b4e: the tag RAM ports pass to the BIST
 only during its march, so that a request checked in the first cycle of a
@@ -40,9 +48,9 @@ every port register inside the 42 ps window at SS, TT and FF, and a clock
 slew of at most 58.4 ps at TT. These are the flow's estimates on global-route
 parasitics, not sign-off's. The route stage then routed that database
 completely (run route-16): 0 violations after 12 of its 58 steps, in 2 h 30
-min on 14 threads, with a router peak of 25.4 GB. The ECO on the routed
-database, the layout stream and a sign-off run of this route have not
-completed.
+min on 14 threads, with a router peak of 25.4 GB. The ECO's repairs reached
+-1.2 ps and hold +5.0 ps on its extracted parasitics, but its detailed route
+was stopped at 45.6 GB (run eco-1).
 
 **RTL freeze.** The RTL was frozen at commit ae35e06 on the outline of 275.40
 x 183.60 um (3:2, 50,563 um², from 46% starting utilization of that RTL's
@@ -64,22 +72,22 @@ BIST's RAM port selection.
 | target | specification | result | from |
 |---|---|---|---|
 | throughput, sustained uniform random load | at least 850 permille per port | 874 permille on the RTL; 868 to 874 on the synthesized netlist of the frozen RTL from four starts | `make bench` at commit fbc389e; gate simulation before the clock-gating change |
-| throughput on the final netlist | at least 850 permille | passed on the synthesized and the routed netlist of the RTL before the clock-gating change (gate simulation, 24 of 24 runs); not yet run on the current RTL | run signoff-2, check gatesim |
+| throughput on the final netlist | at least 850 permille | passed on the synthesized and the routed netlist of the current RTL (gate simulation, 24 of 24 runs, route-16's database without the ECO) | run signoff-3, check gatesim |
 | request latency, no contention | at most 5 cycles | 5 | `+test=latency`, RTL |
 | response latency, no contention | at most 6 cycles | 6 | `+test=latency`, RTL |
 | returned credit to next flit | at most 3 cycles | 2 | `+test=latency`, RTL |
 | output-queue depth | 2 planned, 2 to 3 accepted | 2 | cycle model, `model/throughput.txt` |
-| BIST on the final netlist | passes | passed on the RTL, the synthesized and the routed netlist before the clock-gating change; passes on the current RTL, with requests on the pins around the start cycle | run signoff-2, check gatesim; `+test=bist` at commit fbc389e |
-| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off: -195.9 ps, 1,843 of 56,881 endpoints, the worst at clock-gate enables (old RTL). Current RTL, flow: -1.4 ps at placement (ideal clocks), -82.7 ps after the tree, -60.0 ps after the repair stage (placement parasitics), -129.9 ps (1,429 endpoints) at global route before its repairs, -21.2 ps (TNS -372.8 ps, 51 endpoints) at the end of the global-route stage, on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags | run signoff-2; run chain-9 |
-| hold at SS and FF | at least 0 | sign-off: SS -29.3 ps (43 endpoints), TT -35.0 ps (190), FF -48.6 ps (577) on the route without the ECO (old RTL). Current RTL: +5.0 ps (0 endpoints) after the repair stage and after the global-route stage | run signoff-2; run chain-9 |
+| BIST on the final netlist | passes | passed on the current RTL, its synthesized netlist and route-16's netlist, with requests on the pins around the start cycle | run signoff-3, check gatesim; `+test=bist` at commit fbc389e |
+| setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | sign-off of the current RTL's route without the ECO: -33.0 ps, 311 of 56,753 endpoints, on the R1 arbitration chain; the ECO's repairs on the same extraction: -1.2 ps before its route (eco-1). Flow: -1.4 ps at placement (ideal clocks), -82.7 ps after the tree, -60.0 ps after the repair stage (placement parasitics), -129.9 ps (1,429 endpoints) at global route before its repairs, -21.2 ps (TNS -372.8 ps, 51 endpoints) at the end of the global-route stage, on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags | run signoff-3; runs eco-1, chain-9 |
+| hold at SS and FF | at least 0 | sign-off of the current RTL's route without the ECO: FF -0.15 ps at 1 endpoint, SS and TT met; +5.0 ps after the ECO's hold repair (eco-1), after the repair stage and after the global-route stage | run signoff-3; runs eco-1, chain-9 |
 | global route overflow | none | 0 (2,002,850 um, M2 at 64.6%) | run chain-9 |
-| detailed route | no violation | 0 from the router after 12 steps of the route stage's schedule (54,222 after step 0, 13,586 after step 1, 921 after step 2); sign-off's DRC has not read it | run route-16 |
+| detailed route | no violation | 0 from the router after 12 steps of the route stage's schedule (54,222 after step 0, 13,586 after step 1, 921 after step 2); sign-off's DRC: 4 M5.AUX.3 markers, two of them at a pin that a grid strap touched; LVS: 2 shorts of six north-edge pins to VDD and VSS through grid straps, no opens | runs route-16, signoff-3 |
 | detailed router's memory | under 42 GB at a fixed thread count | 25.4 GB on 14 threads over the whole route | run route-16 |
-| port registers within 42 ps of the mean clock arrival | every corner | within the window at every corner in sign-off (old RTL). Current RTL at the end of the global-route stage: -17.1 to +32.2 ps at SS, -13.5 to +29.6 ps at TT, -11.4 to +28.5 ps at FF, none outside (the project's clock check in a scratch copy on global-route parasitics) | run signoff-2, check clocks; run chain-9 |
-| clock slew at TT | at most 60 ps | sign-off: 86.1 ps at 16 of 27,779 sink pins (old RTL). Current RTL at the end of the global-route stage: 58.4 ps (62.3 ps at SS, 56.9 ps at FF), at request ingress 2's entry 6 | run signoff-2, check clocks; run chain-9 |
+| port registers within 42 ps of the mean clock arrival | every corner | current RTL, routed, extracted (project's clock check in signoff-3): -17.2 to +18.2 ps at SS, -13.9 to +13.5 ps at TT, -12.9 to +13.6 ps at FF. At the end of the global-route stage: -17.1 to +32.2 ps at SS, -13.5 to +29.6 ps at TT, -11.4 to +28.5 ps at FF, none outside (the project's clock check in a scratch copy on global-route parasitics) | run signoff-3, own checks; run chain-9 |
+| clock slew at TT | at most 60 ps | current RTL, routed, extracted (project's clock check in signoff-3): 43.0 ps (47.5 ps at SS, 42.0 ps at FF); sign-off's own clock check had not reported. Old RTL in signoff-2: 86.1 ps. At the end of the global-route stage: 58.4 ps (62.3 ps at SS, 56.9 ps at FF), at request ingress 2's entry 6 | run signoff-3, own checks; runs signoff-2, chain-9 |
 | uncertainty, setup and hold | 25 ps, 10 ps | in both SDCs | `constraints/` |
 | cluster, coprocessor and APB port delays | 458, 333 and 5,000 ps | in the SDC, from the mean clock arrival | `constraints/cpf_func.sdc` |
-| SLVT share | at most 32% of cells | 8.5% at placement; 7.1% of the final cells of signoff-2 | run place-11; `make check-slvt` in run signoff-2 |
+| SLVT share | at most 32% of cells | 9.3% of the 148,375 final cells of the current RTL's route | `make check-slvt` in run signoff-3 |
 | starting utilization | 46% | the frozen outline, sized from 46% of the frozen RTL's cells and RAMs; 51% after placement, 54% after the tree, 55% at the end of the global-route stage | floorplan stage; run chain-9 |
 | cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 134,633 placed cells | run place-11 |
 | static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak with the new grid: VDD 1.44%, VSS 1.79%, worst at tag RAM 7's pins, measured on signoff-2's placement and routing with the grid rebuilt (signoff-2's own grid: 2.84% and 3.40%) | run ir-grid-1 (`signoff run --only ir`) |
@@ -100,11 +108,12 @@ Closed:
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
 
 Open (each in `signoff/pending` where the sign-off command has a check for it):
-- detailed routing: the route is complete (route-16, 0 violations from the router), but the ECO, DRC, LVS and a sign-off run on it have not completed. The route stage runs the router through its single-step mode, which the router's own Tcl calls an option for algorithm development
+- LVS and DRC: signoff-3 found 2 shorts and 4 M5 markers on route-16. The shorts and two of the markers come from grid straps that touched north-edge pins, now stopped at the core's edge (commit 1e98dbe); the other two markers, inside the die, were not read. The layout must run again from the floorplan to show the fix
+- detailed routing: the route is complete (route-16, 0 violations from the router). The route stage runs the router through its single-step mode, which the router's own Tcl calls an option for algorithm development
 - setup: -33.0 ps on route-16's extracted parasitics before the ECO, and -21.2 ps at the end of the global-route stage (run chain-9), on the R1 arbitration chain from request ingress 6's tag allocation to request ingress 5's entry flags, whose registers share a gate group with port registers and so get no useful skew. Synthesis merges the eight ingresses' registered copies of the BIST state into one register, which drives all eight slices; the repairs buffer it off the worst paths. The ECO on the routed database is meant to close what is left
 - the ECO: on route-16's database with extracted parasitics (run eco-1, runs/chain-9.rst) its repairs went from -33.0 ps and hold -0.2 ps to -1.2 ps (TNS -1.3 ps) and hold +5.0 ps; with the clock balance's target at the mean instead of 15 ps past it (scratch), to +0.2 ps with half the changed cells, which is not adopted yet because `flow/eco.py` is in the repair stage's key. Its detailed route (`flow/eco.tcl`) runs the router's own schedule, which held 45.6 GB at 20% of its first iteration, and it was stopped there, so no ECO has run through to its detailed route. It needs the route stage's schedule of workers of 14 global-route cells
 - the clock balance on global-route parasitics does not settle to no change: from its third round a few groups go in and out by one delay cell a round, and its last round only adds delay (run chain-9)
-- electrical (13 pins over 0.32 ns) and clock slew at TT (86.1 ps) in signoff-2: the slew reads 58.4 ps at TT on the current design's global-route estimate, and both wait for a routed design
+- electrical: 7 pins at SS and 9 at FF up to 0.3334 ns against 0.32 ns on the route without the ECO (signoff-3), left to the ECO
 - the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers

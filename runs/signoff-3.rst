@@ -59,6 +59,11 @@ database it names exactly these six pins, and none on the new grid's
 floorplan (commit 1e98dbe). The router reported 0 violations because both
 shapes are fixed before it runs.
 
+The IR check passed its figures: static drop at peak power VDD 1.48% and
+VSS 1.82% (worst voltages 0.690 V and 12.7 mV), against 2.4%. It failed only
+on the pending list, whose row for it had nothing left under it, and the row
+is removed.
+
 The project's own clock check on the final database, with extracted
 parasitics:
 
@@ -85,7 +90,7 @@ map passed, each with its failing case.
 Not done
 --------
 
-- The verdict, and the IR, clocks, routing, SDC and later checks, were not
-  in when this was written.
+- The verdict, and the clocks, routing, SDC and later checks, were not in
+  when this was written.
 - No ECO: the final database is the route's, so setup and the electrical
   misses are as routed.

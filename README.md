@@ -90,7 +90,7 @@ BIST's RAM port selection.
 | SLVT share | at most 32% of cells | 9.3% of the 148,375 final cells of the current RTL's route | `make check-slvt` in run signoff-3 |
 | starting utilization | 46% | the frozen outline, sized from 46% of the frozen RTL's cells and RAMs; 51% after placement, 54% after the tree, 55% at the end of the global-route stage | floorplan stage; run chain-9 |
 | cells | about 46,000 planned, ceiling 1.5 x 92,000 logic cells | 134,633 placed cells | run place-11 |
-| static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak with the new grid: VDD 1.44%, VSS 1.79%, worst at tag RAM 7's pins, measured on signoff-2's placement and routing with the grid rebuilt (signoff-2's own grid: 2.84% and 3.40%) | run ir-grid-1 (`signoff run --only ir`) |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at peak) | sign-off at peak on the current design's route: VDD 1.48%, VSS 1.82% (the locked tag RAM power included); signoff-2's own grid had 2.84% and 3.40% | run signoff-3, check ir |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 100% of lines, 99.6% of branches (658 of 658, 227 of 228) | `make mutants`, `make coverage` at commit fbc389e |
 
 ## What is closed and what is open
@@ -102,7 +102,7 @@ Closed:
 - the mutant that an earlier draw left (request ingress 2's `any_held` without its reset) is argued harmless in the specification's Verification and checked against the RTL by `make ingress-reset-proof` (any `rst_n`, no difference in 16 steps, 16 min), whose failing case with a plain two-flop reset synchronizer is `make ingress-reset-proof-bad`; the check is bounded, and the argument carries the later cycles
 - the flow from synthesis to GDS as committed scripts, keyed on content; the global-route stage balances the clock on its own parasitics, gives capture groups of setup misses one delay cell where their paths out and hold allow, and repairs in two rounds whose legalisation holds unchanged cells in place; the outline fixed at 275.40 x 183.60 um
 - scan chains stitched by clock branch, without a hold cell on every scan input (run scan-hold-1: 426 hold buffers on shift paths instead of 27,779 cells)
-- the power grid in the north band: both rails under 2.4% in the sign-off command's IR check on signoff-2's database (run ir-grid-1)
+- the power grid in the north band: both rails under 2.4% in sign-off's IR check on the current design's route (VDD 1.48%, VSS 1.82%, run signoff-3)
 - CI through global placement in 38 minutes
 - the hand-off views and their check as the chip would open them (runs/views-1.rst), and the layout picture with the units
 - in run signoff-2 (old RTL): lock, size, design, structure, grid, equivalence, bench, coverage, gate simulation (throughput and BIST on the routed netlist), crossings, rtl, mutants, placement, corners, power, macros, exceptions, constrained, sdc and goals, and the project's own checks
@@ -114,7 +114,6 @@ Open (each in `signoff/pending` where the sign-off command has a check for it):
 - the ECO: on route-16's database with extracted parasitics (run eco-1, runs/chain-9.rst) its repairs went from -33.0 ps and hold -0.2 ps to -1.2 ps (TNS -1.3 ps) and hold +5.0 ps; with the clock balance's target at the mean instead of 15 ps past it (scratch), to +0.2 ps with half the changed cells, which is not adopted yet because `flow/eco.py` is in the repair stage's key. Its detailed route (`flow/eco.tcl`) runs the router's own schedule, which held 45.6 GB at 20% of its first iteration, and it was stopped there, so no ECO has run through to its detailed route. It needs the route stage's schedule of workers of 14 global-route cells
 - the clock balance on global-route parasitics does not settle to no change: from its third round a few groups go in and out by one delay cell a round, and its last round only adds delay (run chain-9)
 - electrical: 7 pins at SS and 9 at FF up to 0.3334 ns against 0.32 ns on the route without the ECO (signoff-3), left to the ECO
-- the IR drop with the new grid has been measured only on signoff-2's database, and the pending row stays until a full run measures it
 - the locked power setting adds 2 mW to each tag RAM's Liberty power (6.59 mW), so sign-off counts 8.59 mW a RAM, where the requirements say to count 2 mW. The drop above includes the extra power, so the figure is conservative
 - DR-25: an idle port still clocks its narrow control registers
 - the tree stage's new block (ungated registers hung on the gates' tree) stops the stage on conditions it does not expect. `make cts-guards-bad` sees the stage stop on five small placed designs, on a RAM off the tree's leaves, on a clock without a register tree root, and on a clock walk that finds no gate net, no ungated register or fewer RAM buffers than RAMs. The check for a buffer on a RAM's clock after `insert_buffer` has no failing case. The target took 2 min 14 s at commit f85b38b, so `make signoff` leaves it out and it is run by hand

@@ -9,18 +9,29 @@ What ran
 straight from route-16, since the ECO's detailed route had been stopped
 (runs/chain-9.rst, run eco-1). The final stage, the layout stream, then
 ``signoff run signoff/cpf.toml --record`` in full, with the project's own
-checks beside it. This record was written while the run was still in its
-IR, clocks, routing and later checks; the checks below are the ones that
-had reported.
+checks beside it. The signoff run took 1 h 31 min, 4,758 s of it to the IR
+check, and the routing check came last at 5,433 s.
 
-Results so far
---------------
+Results
+-------
 
 .. code-block:: text
 
+   SIGNOFF FAIL cpf (not signed off): 21 passed; failed: ir, clocks; open:
+   routing, drc, lvs, slack, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
    PASS  lock, size, design, structure, placement, grid, equiv, bench (16 of 16),
          coverage, crossings, gatesim (24 of 24), mutants, rtl, parasitics,
-         corners, power, macros
+         corners, power, macros, exceptions, constrained, sdc, goals
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row cpf:clocks
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row cpf:ir
+   OPEN  routing      4 of 5 items passed, 5433 s
+           fail shorts: 7 shorts: VSS to cl2_xfer_data[16] on M5 at 91.452
+           183.248 um, VDD to cl2_xfer_data[17] on M5 at 91.644 183.248 um,
+           VSS to cl5_req_flit[39], VSS to cl5_xfer_data[16], VDD to
+           cl5_xfer_data[17] and 2 more
    OPEN  drc          3 of 4 items passed, 983 s
            fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (78.53, 183.20),
            (78.53, 183.56), (250.80, 117.88) and 1 more
@@ -59,10 +70,11 @@ database it names exactly these six pins, and none on the new grid's
 floorplan (commit 1e98dbe). The router reported 0 violations because both
 shapes are fixed before it runs.
 
-The IR check passed its figures: static drop at peak power VDD 1.48% and
+The clock check passed every item: clock slew at TT and the port registers
+within the window at every corner. The IR check passed its figures: static drop at peak power VDD 1.48% and
 VSS 1.82% (worst voltages 0.690 V and 12.7 mV), against 2.4%. It failed only
-on the pending list, whose row for it had nothing left under it, and the row
-is removed.
+on the pending list, whose row for it had nothing left under it, as the clock
+check did; both rows are removed. The run wrote ``runs/signoff.csv``.
 
 The project's own clock check on the final database, with extracted
 parasitics:
@@ -90,7 +102,8 @@ map passed, each with its failing case.
 Not done
 --------
 
-- The verdict, and the clocks, routing, SDC and later checks, were not in
-  when this was written.
+- The routing check's seven shorts are on the same north-edge pins and
+  their wires next to them; whether all seven go with the shortened straps
+  is known only after a run with the new grid.
 - No ECO: the final database is the route's, so setup and the electrical
   misses are as routed.
